@@ -1,0 +1,150 @@
+Design review of isu_slice
+==========================
+
+The plan of the slice was reviewed against the requirements before any design
+work. Every finding was shown with a concrete failing case, and the
+specification carries each fix. R9 is the only finding whose proposed fix was
+not taken, for the reason given in its row. No requirement was eased.
+
+The covering runs of the testbench are named by their plusargs, as listed in
+the specification, section "Verification".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 24 8 26 18
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R1
+     - Fetch beats could wait in the queue without limit, and a dependent
+       bundle then read the stale register.
+     - Two wavefronts fill every read and write slot of banks x and y. A
+       two-beat fetch for a third wavefront never finds an idle slot and never
+       fills the queue, so no hold-off starts, and the next bundle of that
+       wavefront reads the old value.
+     - serious
+     - A bundle whose wavefront has beats queued is held until they are
+       written. Intake is held off for a frame when the oldest beat has waited
+       a frame. The interface specification states the bound and the
+       visibility rule.
+     - ``+test=fetch``, checked against the reference model
+   * - R2
+     - A previous-result store indexed by frame phase gave one wavefront the
+       PV and PS of the other after any empty frame.
+     - A is accepted in frame 0, B in frame 1, frame 2 is held off, A comes in
+       frame 3 and B in frame 4. A's bundle in frame 3 reads B's results.
+     - serious
+     - The store has two entries tagged by wavefront. PV and PS are kept while
+       at most one other wavefront issues in between.
+     - ``+test=forward``
+   * - R3
+     - The plan assumed a six-cycle ALU and needed two register stages from
+       result to operand register, against the one-cycle target. With the
+       seven cycles that the eight-cycle loop implies, the quarter-pair 1
+       write missed the reads of the second-next bundle.
+     - With a seven-cycle ALU, quarter 3 lands at E17, the write moves to E21,
+       and the second-next bundle reads at E18 to E20.
+     - serious
+     - The ALU latency is fixed at seven cycles. One crossbar stage leads
+       from the collectors to the operand register, with the forwarding mux
+       in it, and the result register feeds the operand register directly.
+       Operands leave at E6 and the write lands at E17.
+     - ``+test=forward`` (PV at exactly eight cycles), ``+test=meet``
+       (visibility at two, three and four frames), sign-off timing of the
+       forwarding and crossbar paths at placement and after routing
+   * - R4
+     - A bundle that named a third constant line was legal but got a wrong
+       operand.
+     - Slots x, y and z read lines C0, C1 and C2, and only two lines were read
+       in each frame.
+     - moderate
+     - The constant banks do three reads and one fill per frame, like the
+       component banks. A fourth distinct line makes the bundle illegal.
+     - ``+test=illegal`` (three lines used legally, a fourth illegal),
+       ``+test=random`` with seeds 1 to 3
+   * - R5
+     - A debug read held off legal bundles while no fetch return was pending,
+       against the throughput target.
+     - A debug read of bank x under traffic that fills every slot held off a
+       bundle and cost 120 operands.
+     - moderate
+     - Debug reads are posted and use only read slots that bundles leave
+       idle. They never hold off intake.
+     - ``+test=workload`` with debug reads posted during the stream, still
+       at 30 operands per cycle
+   * - R6
+     - A toggle handshake reset on one side alone could start a phantom
+       transfer or complete a stale one.
+     - After an odd number of requests a fabric reset clears the AHB toggle,
+       and the core then executes a request that nobody issued.
+     - serious
+     - Each side clears its end of every handshake while either domain is in
+       reset, and sees the other's reset through a synchronizer. An access
+       that is waiting when the core reset arrives ends with ERROR.
+     - ``+test=core_reset`` and ``+test=fabric_reset``, each reset alone in
+       the middle of a handshake, with an access in the first cycle after it
+   * - R7
+     - A reset synchronizer on ``hresetn`` kept the slave in reset for two
+       cycles after ``hresetn`` rose, and the first transfers were lost.
+     - A write in the first cycle after reset was answered OKAY and dropped.
+     - serious
+     - ``hresetn`` is used directly as a synchronous reset and is timed as an
+       AHB input.
+     - ``+test=fabric_reset``, with a write and a read in the first cycle
+       after reset
+   * - R8
+     - Base registers kept in both domains fell out of step after a reset of
+       one domain.
+     - A core reset cleared the core's copy while the AHB readback still
+       showed the programmed bases.
+     - moderate
+     - There is one copy, in the core domain, written and read through the
+       crossing. A core reset clears it.
+     - ``+test=core_reset``, with base readback and traffic after the
+       release
+   * - R9
+     - The drop figure rests on a feed at every point of the M7 straps, and a
+       feed at the strap ends cannot meet 3% within the 25% track limit.
+     - Sixteen 0.544 um M7 straps over 276 um, fed at both ends, drop about
+       12% on the SRAM current alone, and about 5.7% even at the 25% cap.
+     - serious
+     - Not taken as proposed, because no strap share that the requirements
+       allow meets 3% with an end feed. The top level joins the block on M7,
+       and this is read as a contact along the whole length of every M7
+       strap. The integration notes state it as a requirement on the top.
+     - sign-off drop check (``ir``), and the integration notes
+   * - R10
+     - The collectors kept storage that the schedule never reads, and the
+       cell estimate left out buffers that the plan commits to.
+     - Quarter-pair 0 data are last used at E7, when the first read of the
+       next bundle lands, so a second set is never read. About 6,000 hold
+       buffers on the SRAM inputs come on top of the synthesized count.
+     - moderate
+     - Quarter-pair 0 collectors hold one bundle, and the others hold two.
+       The size is counted at synthesis and the placed count is reported
+       beside it. An early SRAM clock tap is preferred to hold buffers.
+     - first synthesis cell count and placed count, recorded in ``runs/``
+   * - R11
+     - The floorplan arithmetic did not close. The channels were too narrow
+       for their cells and for tap cells.
+     - Four columns west of centre left about 19 um for the west strip and
+       both channels together.
+     - moderate
+     - The core is about 175 x 280 um. The channels and the strip are sized
+       from their cell area, and no row beside a macro is narrower than
+       14 um.
+     - floorplan run and congestion map at global route, and
+       ``scripts/check_floorplan.py`` in CI
+   * - R12
+     - ``bundle_ready`` was a combinational path from ``bundle_wave``, with
+       about 170 ps left for it at the slow corner.
+     - 1,000 - 400 - 400 - 30 ps leaves 170 ps for the spacing check.
+     - moderate
+     - ``bundle_ready`` is a register, decided at frame position 3 from the
+       bundle then presented. A bundle first presented in the cycle that ends
+       at an accepting edge waits a frame.
+     - sign-off port budgets, and ``+test=ready``

@@ -1,0 +1,257 @@
+Integration notes for isu_slice
+===============================
+
+``isu_slice`` is delivered as a hard block for the SIMD engines of the GPU,
+which hold 96 copies of it. The sequencer abuts its west edge and the ALUs its
+east edge, and the fabric reaches it from the north. Port behaviour is
+specified in the interface specification, and the design in the
+specification.
+
+Outline and pins
+----------------
+
+The block is a rectangle of about 175 x 280 um, with its long edges west and
+east. It uses the metal layers M1 to M7 and has no shape above M7. The signal
+pins on the west and east edges are on M4, and those on the north edge on M5.
+The LEF view gives the exact outline and the position of every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``bundle_*``, ``const_*`` and ``fetch_*``
+     - 859
+   * - East
+     - ``alu_*`` and ``res_data``
+     - 1,367
+   * - North
+     - AHB-Lite slave, ``clk``, ``hclk``, ``rst_n``, ``hresetn``,
+       ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+     - 126
+
+The east pins follow the ALU's lane and slot order, so that you can route each
+ALU slot straight across. Lane 0 takes the north half of the edge and lane 1
+the south half. Within each lane the slots run from x to t, north to south,
+and each slot has its opcode, its three operands and its result, in that
+order. Within a field the bits ascend from north to south. The four control
+outputs serve both lanes and sit between the two halves.
+
+.. list-table:: East pin order, north to south
+   :header-rows: 1
+
+   * - Lane
+     - Slot
+     - ``alu_opcode``
+     - ``alu_operand`` (sources 0, 1, 2)
+     - ``res_data``
+   * - 0
+     - x
+     - [7:0]
+     - [95:0]
+     - [31:0]
+   * - 0
+     - y
+     - [15:8]
+     - [191:96]
+     - [63:32]
+   * - 0
+     - z
+     - [23:16]
+     - [287:192]
+     - [95:64]
+   * - 0
+     - w
+     - [31:24]
+     - [383:288]
+     - [127:96]
+   * - 0
+     - t
+     - [39:32]
+     - [479:384]
+     - [159:128]
+   * - both
+     - control
+     - ``alu_valid``, ``alu_wave``, ``alu_quarter``, ``alu_illegal``
+     -
+     -
+   * - 1
+     - x
+     - [47:40]
+     - [575:480]
+     - [191:160]
+   * - 1
+     - y
+     - [55:48]
+     - [671:576]
+     - [223:192]
+   * - 1
+     - z
+     - [63:56]
+     - [767:672]
+     - [255:224]
+   * - 1
+     - w
+     - [71:64]
+     - [863:768]
+     - [287:256]
+   * - 1
+     - t
+     - [79:72]
+     - [959:864]
+     - [319:288]
+
+Supply
+------
+
+The supply pins are the VDD and VSS straps on M7. They run north to south in
+pairs of 0.544 um straps at a pitch of 10.8 um. The block also has strap pairs
+on M6 at 21.6 um, which are internal.
+
+The top level must contact every M7 strap along its whole length. The block's
+drop figure assumes this contact, and sign-off feeds the straps the same way.
+A feed at the strap ends alone cannot meet 3% within the limit of 25% of the
+M7 tracks (design review, finding R9), so that arrangement is not supported.
+
+The limit of 3% per rail applies to the whole path from the chip supply to a
+cell, and the drops of the two levels add. It is shared between the levels as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Share of the 3% limit
+   * - Block
+     - From the M7 straps to every cell and macro
+     - The block's own measured drop, with a target of at most 3%
+   * - Top
+     - From the chip supply to the M7 straps of the block
+     - 3% less the block's measured drop
+
+The block's measured figure is recorded in the README once the sign-off drop
+check has run on the routed block. The analysis counts 4 mW for each of the
+eight 256x128 macros and 2.5 mW for each of the two 256x64 macros, beside the
+cell power of the workload run.
+
+Timing
+------
+
+``clk`` is the core clock at 1.0 GHz. ``hclk`` is the fabric clock at 400 MHz
+and is asynchronous to ``clk``, so you need no phase relation between them.
+Both are needed in every mode.
+
+The block was closed with the delays below outside it. Your path from the
+launching register to an input pin, or from an output pin to the capturing
+register with its setup time, must fit in the outside delay at the slow
+corner (SS, 0.63 V, 100 C). The delays count from the mean clock arrival at
+the block's registers. The minimum outside delay is 0 at every port, and the
+block meets hold on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay
+   * - ``bundle_*``, ``const_*`` and ``fetch_*`` inputs
+     - ``clk``
+     - 400 ps
+   * - ``bundle_ready``, ``const_ready`` and ``fetch_ready``
+     - ``clk``
+     - 400 ps
+   * - ``alu_*`` outputs
+     - ``clk``
+     - 450 ps
+   * - ``res_data``
+     - ``clk``
+     - 500 ps
+   * - AHB inputs, ``hresetn``
+     - ``hclk``
+     - 1,000 ps
+   * - AHB outputs
+     - ``hclk``
+     - 1,000 ps
+
+Each input is assumed to be driven by ``BUFx2_ASAP7_75t_R`` and each output to
+carry 4 fF. A weaker driver or a larger load comes out of the outside delay.
+
+The ``*_ready`` outputs come straight from registers. The sequencer uses them
+in the same cycle, and its logic behind them has 400 ps.
+
+The ALU must return each quarter's results exactly seven cycles after the
+block's operand register loads it, as the interface specification describes in
+section "Results". This latency is fixed by the issue schedule, and the block
+cannot absorb a different one.
+
+Resets
+------
+
+Each reset acts on its own domain alone, and each must be held asserted for
+at least 20 ns. ``rst_n`` may be asserted and released asynchronously, since
+it is released through a synchronizer inside the block. ``hresetn`` must be
+released synchronously to ``hclk``, as AMBA requires, because the block uses
+it directly. What each reset does at the ports is given in the interface
+specification, section "Resets".
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Use
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 16 chains on ``clk``, about 750 flops each (estimate)
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - One chain on ``hclk``
+   * - ``scan_en``
+     - Shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - Bypasses the reset synchronizer with the raw ``rst_n``
+
+No chain crosses a clock domain. Shifting runs at 100 MHz on both clocks, with
+``scan_en`` and ``test_mode`` at 1. The scan ports have the outside delay of
+the other ports of their clock, 400 ps on the ``clk`` chains and 1,000 ps on
+the ``hclk`` chain. Hold ``scan_en`` and ``test_mode`` at 0 in functional
+operation.
+
+Views
+-----
+
+The Makefile builds every view from the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - Merged layout of the block on M1 to M7
+   * - LEF
+     - Outline, pins, M7 supply straps and obstructions
+   * - Liberty
+     - One timing model for each corner: SS 0.63 V 100 C, FF 0.77 V 0 C and
+       TT 0.7 V 25 C
+   * - Netlist
+     - Verilog of the routed block, with scan
+   * - SPEF
+     - Parasitics of the routed block, from the single extraction set of the
+       kit, which serves every corner
+   * - SDC
+     - Constraints of the functional and shift modes
+
+The Liberty arcs count from the ``clk`` and ``hclk`` pins and include the
+block's own clock tree. They carry no driving cell on those pins, so you time
+your clock drivers at the top. The SRAM macros inside have a typical-only
+model, so the block's figures that rest on it, and the arcs through it, are
+estimates.
+
+Open items
+----------
+
+Open items are listed in the README and in ``signoff/pending``.

@@ -1,0 +1,674 @@
+Specification of isu_slice
+==========================
+
+``isu_slice`` is one lane-pair slice of the issue and register-file stage of a
+GPU SIMD engine. Each slice serves two of the 16 lanes of an engine, and the
+integrated GPU with 12 engines of eight slices holds 96 copies of the block.
+The slice takes decoded VLIW bundles from the sequencer on its west edge,
+reads their sources from eight register banks and two constant banks, and
+presents the operands and opcodes of both lanes to the ALUs on its east edge.
+ALU results come back on the east edge and are written into the banks.
+Texture fetch results and constant lines arrive on the west edge, and an
+AHB-Lite slave on the north edge gives software the register bases, the
+illegal-bundle counters and debug reads.
+
+The block is closed at 1.0 GHz in ASAP7 with the metal stack cut to seven
+layers (M1 to M7). It has about 50,000 cells and ten SRAM macros, and it is
+implemented flat as a single level. At this size a partition gains nothing,
+so there is no flat timing across levels to check.
+
+What you see at the ports and registers is specified in the interface
+specification. This document refers to its sections by name and does not
+repeat its tables.
+
+Operation
+---------
+
+A bundle holds up to five 64-bit operation words, one for each of the slots
+x, y, z, w and t, and two 64-bit literal words. This follows the ALU
+instruction of the R600 family, which has one to seven 64-bit words
+("Radeon HD 2900 unified shader architecture", section "Shader
+Instructions"), and its split into four vector units and one unit that also
+handles transcendental operations (same document, section "Shader Processing
+Units (SPU)").
+
+A wavefront has 64 work items and runs over four cycles, one quarter of 16
+work items in each cycle. The slice sees two work items of each quarter, one
+for each lane. Two wavefronts alternate on the engine to hide the ALU
+latency, in the way the dispatch processor of the earlier generation
+interleaves threads ("R520 ultra-threaded dispatch processor", section "Ultra
+Threaded Dispatch Processor"). A wavefront therefore issues its next bundle
+eight cycles after its last one at the earliest.
+
+In each cycle the slice issues one quarter of one bundle. That is 2 lanes x
+5 slots x 3 sources = 30 operands per cycle, or 120 operands for each bundle.
+Legal bundles issue at this rate without a stall while no fetch return is
+pending.
+
+Issue frame
+~~~~~~~~~~~
+
+The slice runs a free-running frame of four cycles, which starts when the
+core reset is released. A bundle is accepted only at the edge that starts a
+frame (position 0), and at least two frames after the previous bundle of the
+same wavefront. Every read, issue and write then happens at a fixed offset
+from the accepting edge E0, and the latency is the same for every bundle. The
+acceptance rules and ``bundle_ready`` are described in the interface
+specification, section "Acceptance and flow control".
+
+.. list-table:: Frame schedule of one bundle
+   :header-rows: 1
+
+   * - Edge
+     - Position
+     - Step
+   * - E0
+     - 0
+     - The bundle is captured in the intake register.
+   * - E1
+     - 1
+     - The bundle is decoded into its read schedule, legality flags, opcodes
+       and operand selects. The wavefront base is read.
+   * - E2, E3, E4
+     - 2, 3, 0
+     - Read cycles 0 to 2. Each of the eight banks reads one register and
+       each constant bank reads one line. The SRAM samples the address at
+       the edge.
+   * - E3, E4, E5
+     - 3, 0, 1
+     - The read data are captured in the collectors.
+   * - E6
+     - 2
+     - The operand register loads quarter 0 in one stage from the
+       collectors, through the quarter select, operand select, forwarding,
+       negate and absolute value.
+   * - E7, E8, E9
+     - 3, 0, 1
+     - The operand register loads quarters 1, 2 and 3.
+   * - E13 to E16
+     - 1, 2, 3, 0
+     - The results of quarter q are captured in the result register at
+       E13 + q, seven cycles after its operands.
+   * - E14 to E17
+     - 2, 3, 0, 1
+     - The previous-result store takes quarter q at E14 + q.
+   * - E17
+     - 1
+     - Both quarter-pair words of each written component are written, one
+       write per bank.
+
+The latency from bundle in to first operands out is 6 cycles (E0 to E6),
+against a limit of 9. The 3 cycles of margin cannot be spent, because the
+schedule has no spare cycle between the reads and the issue. The ALU returns
+a quarter seven cycles after its operand register loads (interface
+specification, section "Results"). Quarter 3 comes back at E9 + 7 = E16, and
+the write can take place at E17 at the earliest. The second-next bundle of
+the same wavefront is accepted at E16 or later and reads from E18 on, one
+cycle after the write. A stage added anywhere before the operand register
+would move the write to E18, where that bundle already reads. The crossbar
+must therefore fit in one cycle.
+
+Forwarding and visibility
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next bundle of a wavefront is accepted at E8 at the earliest, and its
+operand register loads quarter q at E14 + q. The result register captures
+quarter q at E13 + q and feeds that bundle directly. A registered result
+thus reaches the operand register in one cycle. When the next bundle comes
+later, the results wait in the previous-result store and reach the operand
+register from there, also in one cycle. The store has two entries tagged by
+wavefront. PV and PS of a wavefront survive while legal bundles of at most
+one other wavefront are accepted in between. The exact rules are in the
+interface specification, section "Previous results".
+
+A bank write lands at E17. A bundle accepted four or more frames later reads
+at E18 or after and sees it. A bundle accepted two or three frames later reads
+at E10 to E16 and gets the old value. Because bundles of one wavefront are at
+least two frames apart, the second-next bundle always sees the writes, and the
+next one must take the results from PV and PS. The testbench checks this rule
+at two, three and four frames.
+
+Collector depth
+~~~~~~~~~~~~~~~
+
+The next bundle can be accepted at E4, and its read data then arrive at E7, E8
+and E9. Quarter-pair 0 data (quarters 0 and 1) are last used at E7, when the
+operand register loads quarter 1. A flop loaded at that edge still gives its
+old value to the operand register, so one bundle of quarter-pair 0 collectors
+is enough.
+Quarter-pair 1 data and the constants are used until E9, after the next
+bundle's first data have arrived. Those collectors hold D bundles.
+
+With D = 2 every legal bundle issues without a stall. With D = 1 a bundle that
+fills every read slot waits one frame at intake, which breaks the throughput
+target. D = 3 adds storage that the schedule never reads. D is therefore 2.
+If the first synthesis is far from 50,000 cells, the planned size is
+corrected, and the count and its cause are recorded in ``runs/``.
+
+Units
+-----
+
+Each module is in its own file. The flop counts are estimates for D = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Flops
+   * - ``isu_intake``
+     - Valid/ready intake, frame counter, same-wavefront spacing, fetch
+       interlock, decode, legality check and illegal-bundle counters
+     - 1,000
+   * - ``isu_bank_ctrl``
+     - Read and write slots of every bank, register base add, fetch and debug
+       slot use, and the hold-off
+     - 300
+   * - ``isu_collector``
+     - Three reads for each quarter pair and component, and three constant
+       lines
+     - 5,400
+   * - ``isu_crossbar``
+     - 30 operand selects from 12 bank reads, 12 constant components,
+       4 literals, PV, PS and the inline constants
+     - none
+   * - ``isu_forward``
+     - Result register, previous-result store with wavefront tags, and the
+       write-back words
+     - 2,900
+   * - ``isu_issue``
+     - Operand register, negate, absolute value and aligned opcodes
+     - 1,300
+   * - ``isu_fetch_buffer``
+     - Four-beat fetch-return queue and its hold-off
+     - 1,100
+   * - ``isu_ahb``
+     - AHB-Lite slave, register map, base registers, and the debug-read and
+       counter requests
+     - 500
+   * - Wrappers
+     - ``isu_sram_256x128``, ``isu_sram_256x64``, ``isu_clock_gate``,
+       ``isu_sync`` and ``isu_reset_sync``
+     - none
+
+The collector figure follows from the read widths. Quarter pair 0 holds
+4 components x 3 reads x 128 bits = 1,536 flops, quarter pair 1 holds twice
+that for D = 2 (3,072 flops), and the constants hold 3 lines x 128 bits x 2 =
+768 flops, which is 5,376 in all. The forwarding unit holds a 320-bit result
+register and two store entries of 4 quarters x 320 bits, which is 2,880 flops.
+
+The total is about 12,500 flops and 45,000 synthesized cells with scan and
+clock gates. The size of the design is counted in synthesized cells at the
+first synthesis. The placed count is higher, because the clock tree, the port
+buffers and the hold buffers come on top, and it is reported beside the
+synthesized one. The fakeram inputs need about 50 ps of hold at every corner,
+which costs about five buffers on each of the 1,252 SRAM inputs (about 6,000
+cells) unless the SRAM clock is tapped early.
+
+The crossbar is the hardest unit for timing and the bank control the hardest
+for function. Both are written first.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Contents
+   * - 8
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - Component x, y, z or w of quarter pair 0 (quarters 0 and 1) or quarter
+       pair 1 (quarters 2 and 3)
+   * - 2
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - Constant lines, components x and y in one and z and w in the other
+
+A bank word holds one component of one register for two quarters and both
+lanes, which is 2 x 2 x 32 = 128 bits. The address is the wavefront base plus
+the register number, and 8 wavefronts x 32 registers fill the 256 words. The
+layout of a word and the base rule are in the interface specification,
+section "Register banks". The macro area is 8 x 16.72 x 84 + 2 x 16.72 x 42 =
+12,640 um2.
+
+Both macros are single-port, with no write mask and with their pins on one
+long edge on M4. Their Liberty view is typical-only, which puts a 10% derate on
+their timing and makes every figure that rests on it an estimate.
+
+Each bank does three reads and one write per frame. A bundle that fills its
+slots uses every cycle of every bank, and the fetch return and the debug reads
+take only the slots that bundles leave idle:
+
+* Writes are whole words. A quarter-pair word is written only when both of
+  its quarters are known.
+* A fetch beat of 256 bits carries two components of one register for one
+  quarter pair and fills two bank words without a merge. It is written in a
+  write slot that no bundle uses. Intake is held off for a frame when the
+  queue is full or its oldest beat has waited a frame, which leaves the write
+  slots four frames later idle. This bounds the time a beat waits, and a
+  bundle whose wavefront has beats queued is held until they are written.
+* A debug read is posted and takes a read slot that no bundle uses. It never
+  holds off intake, so under a stream that fills every read slot of its bank
+  it waits.
+* The constant banks also do three reads (one line each) and one fill per
+  frame. A bundle may therefore name up to three distinct lines.
+
+The rules that you see at the ports are in the interface specification,
+sections "Fetch return", "Constant fill" and "Debug reads".
+
+Where requests meet
+-------------------
+
+The outcome of every case where two requests meet on one word, line or
+resource is given in the interface specification, section "Where requests
+meet", and the testbench checks each one. In the design they follow from two
+facts. A bank has one port. A read and a write never meet at one edge, and the
+order of the slots decides what a read sees. The per-wavefront bases live in
+the core domain alone. AHB reads and writes them through the crossing, and a
+base write takes effect for bundles accepted after the crossing has
+completed.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Period (shift)
+     - Setup uncertainty
+     - Hold uncertainty
+   * - Core
+     - ``clk``
+     - 1,000 ps
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - Fabric
+     - ``hclk``
+     - 2,500 ps
+     - 10 ns
+     - 75 ps
+     - 8 ps
+
+The two clocks are asynchronous to each other in both modes. The functional
+mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. The shift mode
+``shift`` holds both at 1 and shifts the chains at 100 MHz.
+
+Setup is met at the slow corner (SS, 0.63 V, 100 C) in both modes, and hold at
+the slow and the fast corner (FF, 0.77 V, 0 C). Timing uses extracted
+parasitics and a 5% derate, early and late, on cells and nets. SLVT cells may
+be at most 25% of all cells, and LVT cells are not limited.
+
+Port budgets
+~~~~~~~~~~~~
+
+The delays outside the block are given for the slow corner and count from the
+mean clock arrival at the registers. The budget inside the block is the period
+minus the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside
+   * - ``bundle_*``, ``const_*`` and ``fetch_*`` inputs
+     - ``clk``
+     - 400 ps
+     - 1,000 - 400 - 30 = 570 ps
+   * - ``bundle_ready``, ``const_ready``, ``fetch_ready``
+     - ``clk``
+     - 400 ps
+     - 1,000 - 400 - 30 = 570 ps
+   * - ``alu_*`` outputs
+     - ``clk``
+     - 450 ps
+     - 1,000 - 450 - 30 = 520 ps
+   * - ``res_data``
+     - ``clk``
+     - 500 ps
+     - 1,000 - 500 - 30 = 470 ps
+   * - AHB inputs and ``hresetn``
+     - ``hclk``
+     - 1,000 ps
+     - 2,500 - 1,000 - 75 = 1,425 ps
+   * - AHB outputs
+     - ``hclk``
+     - 1,000 ps
+     - 2,500 - 1,000 - 75 = 1,425 ps
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - 400 ps
+     - 10,000 - 400 - 30 = 9,570 ps in shift mode
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``hclk``
+     - 1,000 ps
+     - 10,000 - 1,000 - 75 = 8,925 ps in shift mode
+
+The minimum outside delay of every port is 0, and each port register must
+meet hold, with the 8 ps uncertainty, on the delay inside the block alone.
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF.
+
+The sequencer abuts the west edge and uses the ``*_ready`` outputs in the same
+cycle. They come straight from registers. A ready decided from
+``bundle_wave`` in the same cycle would leave 1,000 - 400 - 400 - 30 = 170 ps
+for the spacing check, which is why ``bundle_ready`` is decided one cycle
+early, at position 3. The AHB ports and ``hresetn`` have 1,425 ps each way,
+which the slave meets without special care.
+
+Resets
+~~~~~~
+
+Each clock domain has its own reset, and each reset acts on its own domain
+alone. Registers use a synchronous reset, because ASAP7 has no scan flop with
+an asynchronous reset. ``rst_n`` is asserted asynchronously and released
+through the two-stage reset synchronizer ``isu_reset_sync``, which is the only
+logic with an asynchronous reset. ``hresetn`` is released synchronously to
+``hclk``, as AMBA requires. It is used directly and timed as an AHB input.
+An AHB transfer in the first cycle after ``hresetn`` rises is therefore
+taken. While the core is in reset its ports accept nothing, and the
+``*_ready`` outputs are low. The effect of each reset is specified in the
+interface specification, section "Resets".
+
+Crossings
+~~~~~~~~~
+
+The core domain holds everything except the AHB slave, and every register of
+the map lives in the core domain. AHB transfers cross to ``clk`` and back
+through toggle handshakes with two-flop synchronizers (``isu_sync``). The
+address and data that a toggle qualifies are held stable while they cross, so
+they need no synchronizer of their own.
+
+Each side clears its end of every handshake while either domain is in reset,
+seeing the other's reset through a synchronizer. A reset of one side can
+therefore neither start a phantom transfer nor complete a stale one. An AHB
+access that needs the core while the core is in reset, or that is waiting when
+the core reset arrives, ends with an ERROR response.
+
+Every crossing path, and the path from ``rst_n`` to the reset synchronizer,
+is bounded by a maximum delay of one core period (1,000 ps) with the clock
+latency ignored, and has no hold check. Each such constraint carries its
+reason in the constraint file.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every group of registers that shares an enable (collector sets, store entries,
+fetch entries and the operand register) is clocked through an ``ICGx*`` cell
+behind ``isu_clock_gate``, with its test enable on ``scan_en``.
+
+Scan flops are swapped in after the floorplan and stitched by location after
+the first global placement. There are 16 chains on ``clk`` (``scan_in[15:0]``
+to ``scan_out[15:0]``) and one on ``hclk`` (``scan_in[16]`` to
+``scan_out[16]``). No chain crosses a clock domain, and no chain ends on the
+first stage of a synchronizer. The reset synchronizer stays out of the chains,
+and ``test_mode`` selects the raw ``rst_n`` in its place. A core chain holds
+about 12,000 / 16 = 750 flops, and one load takes about 7.5 us at 100 MHz.
+
+Floorplan
+---------
+
+The estimate is about 23,000 um2 of cells and macros, of which the macros take
+12,640 um2 and the standard cells about 10,360 um2. At 47% utilization the
+core needs 23,000 / 0.47 = 48,900 um2, so the core is about 175 x 280 um
+(49,000 um2, aspect 1.6). The long edges face west and east. The utilization
+is judged after the first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West strip
+     - Intake, decode and fetch queue, beside the sequencer
+   * - Bank field
+     - Four bank columns with two logic channels
+   * - North edge
+     - AHB slave, crossings, clock, reset and scan ports
+   * - East region
+     - Crossbar, previous-result store, result register and operand
+       register, with lane 0 in the north half and lane 1 in the south half
+
+The banks stand in four columns west of centre. Each column holds the two banks
+of one component, quarter pair 0 above quarter pair 1, and the two constant
+banks sit below the x and y banks. Columns x and y face each other across a
+logic channel, and so do columns z and w. The macros have their pins on the
+west edge. The x and z columns are mirrored (MY) to turn every pin edge
+towards its channel. The collectors and quarter selects of each component are
+placed in its channel.
+
+Every macro has a keep-out of 1.08 um, and no row beside a macro is narrower
+than 14 um, so that every row gets its tap cells. The channels and the west
+strip are sized from their cell area at a placeable density of 65%, and each
+comes out near this minimum. The bank field then ends at about
+(14 + 1.08) + 4 x 16.72 + 2 x (14 + 2 x 1.08) = 114 um from the west edge of
+the core, and the east region is about 61 um wide.
+
+The macros block M1 to M4, which leaves M6 as the only horizontal routing
+layer over a column. The quarter-selected read data, 12 reads x 2 lanes x 32
+bits = 768 bits in each cycle, cross the columns east of their channel on M6,
+in the bands that the straps leave free. This is a first plan, and it is
+judged by the congestion map at global route.
+
+The pins on the west and east edges are on M4, and those on the north edge
+on M5, at a step of 0.192 um (four M4 tracks). The east edge is the fullest.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Length at 0.192 um
+     - Edge length
+   * - West
+     - 859
+     - 165 um
+     - 280 um
+   * - East
+     - 1,367
+     - 262 um
+     - 280 um
+   * - North
+     - 126
+     - 24 um
+     - 175 um
+
+On the east edge, ``alu_operand``, ``alu_opcode`` and ``res_data`` follow
+the ALU's lane and slot order, so that each lane forms one run. Lane 0 is in
+the north half and lane 1 in the south half. Within a lane each slot, from x to
+t, has its opcode, its three operands and then its result.
+``alu_valid``, ``alu_wave``, ``alu_quarter`` and ``alu_illegal`` serve both
+lanes and are placed between the two runs.
+
+Power grid
+----------
+
+The grid has the standard-cell rails on M1 and pairs of VDD and VSS straps on
+M6 (horizontal) and M7 (vertical), joined by via stacks. The macros' supply
+pins on M4 are joined to the M6 straps above them. The M7 straps are the
+block's supply pins.
+
+The straps may take at most 25% of the tracks of each layer. M6 and M7 both
+have a track pitch of 0.064 um in the technology LEF. The two straps of a pair
+are 0.544 um wide and 0.544 um apart. A minimum-width wire (0.032 um) must keep
+the wide-metal spacing of 0.072 um from a strap, so a strap closes a window of
+0.544 + 2 x (0.072 + 0.016) = 0.72 um to track centres. That is 11 or 12
+tracks, depending on where the strap falls on the track grid, and 22 to 24
+tracks for a pair.
+
+.. list-table:: Strap track shares
+   :header-rows: 1
+
+   * - Layer
+     - Pair pitch
+     - Tracks per pitch
+     - Blocked
+     - Share
+   * - M7
+     - 10.8 um
+     - 10.8 / 0.064 = 168.75
+     - 22 to 24
+     - 13.0% to 14.2%
+   * - M6
+     - 21.6 um
+     - 21.6 / 0.064 = 337.5
+     - 22 to 24
+     - 6.5% to 7.1%
+
+Both shares are well under the 25% limit, and the read buses keep about 93%
+of the M6 tracks.
+
+The static drop is at most 3% of the supply on each rail, measured from the
+M7 supply pins at the typical corner (0.7 V), which is 21 mV. The drop
+analysis adds 4 mW for each ``fakeram_256x128`` and 2.5 mW for each
+``fakeram_256x64`` to the cell power of the workload run. The macros thus draw
+8 x 4 + 2 x 2.5 = 37 mW, or 53 mA at 0.7 V.
+
+This figure assumes that the top level contacts every M7 strap along its
+length. A feed at the strap ends alone cannot meet 3% within the 25% track
+limit. With 16 VDD straps over a 276 um column, each strap carries about
+3.3 mA of the SRAM current, and at the M7 resistance of about 0.4 ohm per
+square a 0.544 um strap has about 200 ohm. Fed at both ends with a uniform
+load, it drops I x R / 8 = 84 mV, or 12%. Meeting 3% this way would need
+about four times the metal, about 48% of the M7 tracks. That arrangement is
+therefore not offered. The integration notes state the contact along the
+straps as a requirement on the top level, together with the share of the drop
+limit between the levels.
+
+Technology set-up and flow
+--------------------------
+
+A script builds the seven-layer set-up from the installed kit. It removes M8,
+M9, their vias and their via rules and nothing else, and writes the layer map,
+track and RC settings to match. Sign-off reads it as the platform variant,
+and no shape above M7 may appear in the final GDS. The kit files themselves
+are never copied into the repository, and run-time copies go under
+``build/``.
+
+The flow is a sequence of Tcl stages under make (synthesis, floorplan,
+placement, clock tree, routing and finish), each of which saves its database.
+Floorplan, pin and ECO work are written in Python. The tools that run each
+step are listed in ``tools/README.rst``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Setup, both modes, SS 0.63 V 100 C, 5% OCV
+     - slack at least 0
+     - sign-off
+   * - Hold, both modes, SS and FF
+     - slack at least 0
+     - sign-off
+   * - Operands per cycle in the workload run
+     - at least 30
+     - sign-off, from the testbench
+   * - Bundle in to first operands out
+     - at most 9 cycles, equal for every bundle (design value 6)
+     - sign-off, from the testbench
+   * - Result register to operand register
+     - one cycle
+     - testbench and sign-off timing
+   * - Macro area
+     - at least 12,640 um2
+     - sign-off
+   * - Cells
+     - about 50,000, below the sign-off ceiling of 100,000
+     - sign-off
+   * - Static IR drop, each rail
+     - at most 3%
+     - sign-off
+   * - SLVT share of cells
+     - at most 25%
+     - project script
+   * - Strap share of M6 and of M7 tracks
+     - at most 25% each
+     - project script
+   * - Shapes above M7 in the GDS
+     - none
+     - project script
+   * - Utilization, keep-outs, pin sides, macro orientation, chains,
+       routing layers
+     - as in this document
+     - ``scripts/check_floorplan.py`` in CI
+   * - Clock skew and insertion delay
+     - reported
+     - project script
+   * - Scan shift through every chain
+     - passes
+     - project script
+   * - Control outputs after reset in a four-state simulation
+     - never unknown
+     - project script
+
+Measured figures are kept in ``runs/`` and in the README, beside these
+targets.
+
+Verification
+------------
+
+The specification and a reference model come first. The RTL and a
+self-checking testbench are then written from it, the testbench by someone
+other than the RTL's author, and it checks the ports against the model. Each
+run is selected by a plusarg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``+test=workload``
+     - A sustained stream of legal bundles from two alternating wavefronts,
+       with no fetch return pending and debug reads posted during the stream.
+       It prints ``FIGURE operands_per_cycle N`` (operands issued, divided by
+       the cycles from the first to the last issue) and
+       ``FIGURE issue_latency_cycles N``, and its activity is used for power.
+   * - ``+test=random`` (seeds 1 to 3)
+     - Random traffic on every port, checked against the reference model
+   * - ``+test=forward``
+     - PV and PS chains with gaps, hold-offs and replacement of a store entry
+   * - ``+test=fetch``
+     - Fetch pressure, the hold-off and a dependent bundle
+   * - ``+test=illegal``
+     - Every illegal kind, the counters, and three constant lines used
+       legally
+   * - ``+test=meet``
+     - Every case where requests meet, and visibility at two, three and four
+       frames
+   * - ``+test=core_reset``
+     - Core reset alone in mid-traffic, with an access in the first cycle
+       after it
+   * - ``+test=fabric_reset``
+     - Fabric reset alone in mid-transfer, with a write and a read in the
+       first cycle after it
+   * - ``+test=ahb``
+     - The register map and debug reads
+   * - ``+test=ready``
+     - A bundle first presented in the cycle that ends at an accepting edge,
+       and the spacing of bundles
+
+Risks
+-----
+
+* The crossbar has one cycle, and no stage can be added, because the schedule
+  has no spare cycle between the reads and the issue.
+* Eight 128-bit read buses converge on a crossbar as wide as the east edge,
+  and the read data cross two macro columns on M6, which the straps share.
+* The fakeram pins need about 50 ps of hold at every corner. An early tap of
+  the SRAM clock, where setup allows, costs less than the five hold buffers
+  that each of the 1,252 SRAM inputs would otherwise need.
+* The drop figure depends on the top level contacting every M7 strap along
+  its length.
