@@ -1,0 +1,112 @@
+# Physical flow of isu_slice: technology, floorplan, power grid, placement
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ifndef PNR
+include $(FLOW_ROOT)/tools/pnr.mk
+endif
+
+BUILD_DIR ?= $(FLOW_ROOT)/build
+TECH_DIR ?= $(BUILD_DIR)/tech
+RESULTS_DIR ?= $(BUILD_DIR)/isu_slice
+REPORTS_DIR ?= $(RESULTS_DIR)/reports
+LOG_DIR ?= $(RESULTS_DIR)/logs
+STAMP_DIR ?= $(BUILD_DIR)/stamps
+SYNTH_NETLIST ?= $(RESULTS_DIR)/1_synth.v
+SDC_FILE ?= $(FLOW_ROOT)/constraints/isu_slice_func.sdc
+CORE_CELL_AREA ?=
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+OPENROAD_EXE ?= openroad
+TIME_CMD ?= /usr/bin/time -f '%e s wall, %U s user, %M kB peak'
+export TECH_DIR RESULTS_DIR REPORTS_DIR SYNTH_NETLIST SDC_FILE CORE_CELL_AREA PYTHON
+
+.PHONY: tech floorplan pdn place place-picture check-floorplan check-straps check-gds-layers check-selftest FORCE
+
+# Content stamps
+# A stamp is rewritten only when the sum of its file changes, so that a stage
+# reruns on new content and not on a new date.
+stamp = $(STAMP_DIR)$(abspath $(1)).sha
+$(STAMP_DIR)/%.sha: /% FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum $< | cut -d' ' -f1); \
+	  if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
+
+# The stage inputs that are not files
+VARIABLES_STAMP := $(STAMP_DIR)/variables.txt
+$(VARIABLES_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo '$(SYNTH_NETLIST) $(SDC_FILE) $(CORE_CELL_AREA) $(PNR)' > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Seven-layer technology
+TECH_SCRIPTS := $(FLOW_ROOT)/tech/make_tech.py $(FLOW_ROOT)/tech/check_tech.py $(FLOW_ROOT)/tech/check_load.tcl
+TECH_FILES := $(addprefix $(TECH_DIR)/,asap7_tech_7m.lef asap7_7m.lyt asap7_7m.lyp asap7_7m.lydrc \
+  make_tracks.tcl setRC.tcl fastroute.tcl)
+
+$(TECH_FILES) &: $(foreach file,$(TECH_SCRIPTS) $(FLOW_ROOT)/tools/pnr.mk,$(call stamp,$(file)))
+	$(PYTHON) $(FLOW_ROOT)/tech/make_tech.py $(TECH_DIR)
+	TECH_DIR=$(TECH_DIR) $(PNR) $(FLOW_ROOT)/tech/check_load.tcl
+
+tech: $(TECH_FILES)
+
+# Stages
+FLOW_COMMON := $(addprefix $(FLOW_ROOT)/,flow/settings.tcl flow/load.tcl tools/pnr.mk) \
+  $(TECH_DIR)/asap7_tech_7m.lef $(TECH_DIR)/make_tracks.tcl $(TECH_DIR)/setRC.tcl $(TECH_DIR)/fastroute.tcl \
+  $(SDC_FILE)
+
+define run_stage
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(TIME_CMD) -o $(REPORTS_DIR)/$(1).time $(call PNR_LOGGED,$(LOG_DIR)/$(1).log,$(FLOW_ROOT)/flow/$(2).tcl)
+	@cat $(REPORTS_DIR)/$(1).time
+endef
+
+$(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.def &: \
+    $(foreach file,$(FLOW_COMMON) $(SYNTH_NETLIST) $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl plan_floorplan.py plan_pins.py),$(call stamp,$(file))) \
+    $(VARIABLES_STAMP)
+	$(call run_stage,2_floorplan,floorplan)
+
+$(RESULTS_DIR)/3_pdn.odb $(RESULTS_DIR)/3_pdn.def &: \
+    $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/2_floorplan.odb $(FLOW_ROOT)/flow/pdn.tcl,$(call stamp,$(file)))
+	$(call run_stage,3_pdn,pdn)
+
+$(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def &: \
+    $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/3_pdn.odb $(FLOW_ROOT)/flow/place.tcl,$(call stamp,$(file)))
+	$(call run_stage,4_place,place)
+
+$(REPORTS_DIR)/4_place.png: $(foreach file,$(RESULTS_DIR)/4_place.def $(FLOW_ROOT)/flow/draw_placement.tcl,$(call stamp,$(file)))
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_splash -exit $(FLOW_ROOT)/flow/draw_placement.tcl \
+	  > $(LOG_DIR)/4_place_picture.log 2>&1
+
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+pdn: $(RESULTS_DIR)/3_pdn.odb
+place: $(RESULTS_DIR)/4_place.odb $(REPORTS_DIR)/4_place.png
+place-picture: $(REPORTS_DIR)/4_place.png
+
+# Own checks
+FINAL_GDS ?= $(RESULTS_DIR)/6_final.gds
+
+check-floorplan: $(RESULTS_DIR)/4_place.def
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $< --tech-dir $(TECH_DIR) \
+	  --settings $(FLOW_ROOT)/flow/settings.tcl
+
+check-straps: $(RESULTS_DIR)/3_pdn.def
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_straps.py --def $< --lef $(TECH_DIR)/asap7_tech_7m.lef
+
+check-gds-layers:
+	$(KLAYOUT_PYTHON) $(FLOW_ROOT)/scripts/check_gds_layers.py $(FINAL_GDS)
+
+# Each check must fail on its bad case
+SELFTEST_DIR ?= $(BUILD_DIR)/selftest
+check-selftest: $(RESULTS_DIR)/4_place.def $(TECH_FILES)
+	@mkdir -p $(SELFTEST_DIR)/tech
+	cp $(TECH_FILES) $(SELFTEST_DIR)/tech/
+	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(SELFTEST_DIR)/tech/asap7_tech_7m.lef
+	! $(PYTHON) $(FLOW_ROOT)/tech/check_tech.py $(SELFTEST_DIR)/tech
+	! TECH_DIR=$(SELFTEST_DIR)/tech $(PNR) $(FLOW_ROOT)/tech/check_load.tcl
+	$(PYTHON) $(FLOW_ROOT)/tests/cases/make_cases.py --def $(RESULTS_DIR)/4_place.def --out $(SELFTEST_DIR)
+	! $(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $(SELFTEST_DIR)/flipped_bank.def \
+	  --tech-dir $(TECH_DIR) --settings $(FLOW_ROOT)/flow/settings.tcl
+	! $(PYTHON) $(FLOW_ROOT)/scripts/check_straps.py --def $(SELFTEST_DIR)/dense_straps.def \
+	  --lef $(TECH_DIR)/asap7_tech_7m.lef
+	! $(KLAYOUT_PYTHON) $(FLOW_ROOT)/scripts/check_gds_layers.py $(SELFTEST_DIR)/m8_shape.gds
+	@echo "check-selftest: every check failed on its bad case"

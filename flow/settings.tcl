@@ -1,0 +1,116 @@
+# isu_slice flow settings
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set ::$name $::env($name)
+  } else {
+    set ::$name $default
+  }
+}
+
+# Design and folders
+set DESIGN_NAME isu_slice
+set FLOW_DIR [file normalize [file dirname [info script]]]
+set ROOT_DIR [file dirname $FLOW_DIR]
+setting RESULTS_DIR $ROOT_DIR/build/$DESIGN_NAME
+setting REPORTS_DIR $RESULTS_DIR/reports
+setting SYNTH_NETLIST $RESULTS_DIR/1_synth.v
+setting SDC_FILE $ROOT_DIR/constraints/${DESIGN_NAME}_func.sdc
+setting PYTHON python3
+
+# Seven-layer technology and the ASAP7 kit
+setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7
+setting TECH_DIR $ROOT_DIR/build/tech
+set TECH_LEF $TECH_DIR/asap7_tech_7m.lef
+set MAKE_TRACKS $TECH_DIR/make_tracks.tcl
+set SET_RC_TCL $TECH_DIR/setRC.tcl
+set FASTROUTE_TCL $TECH_DIR/fastroute.tcl
+set ASAP7_USE_VT {R L SL}
+set SC_LEF {}
+set LIB_FILES {}
+foreach vt $ASAP7_USE_VT {
+  lappend SC_LEF $PLATFORM_DIR/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach group {AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+                 OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+                 SEQ_${vt}VT_SS_nldm_220123.lib} {
+    lappend LIB_FILES $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+set MACRO_MASTERS {fakeram_256x128 fakeram_256x64}
+set ADDITIONAL_LEFS {}
+foreach master $MACRO_MASTERS {
+  lappend ADDITIONAL_LEFS $PLATFORM_DIR/lef/$master.lef
+  lappend LIB_FILES $PLATFORM_DIR/lib/NLDM/$master.lib
+}
+set PLACE_SITE asap7sc7p5t
+set MIN_ROUTING_LAYER M2
+set MIN_CLK_ROUTING_LAYER M4
+set MAX_ROUTING_LAYER M7
+
+# Floorplan: outline
+# The core is sized from the cell and macro area at CORE_UTILIZATION with height
+# over width CORE_ASPECT_RATIO. CORE_CELL_AREA, when given, stands for the
+# standard-cell area in place of the netlist's, to size the core for a netlist
+# that is still to grow.
+#
+# At the planned 10390 um2 of cells (47% of 175 x 280 less 12640 um2 of
+# macros) the floorplan stage derives, in um from the core's corner:
+#   core 174.852 x 280.260, die 179.172 x 284.580, margin 2.16
+#   west strip 0 to 15.120
+#   column x 15.120 to 31.840 (MY), channel x-y 16.220
+#   column y 48.060 to 64.780 (R0), column z 64.800 to 81.520 (MY)
+#   channel z-w 16.220, column w 97.740 to 114.460 (R0)
+#   east region 114.460 to 174.852 (60.392 wide)
+#   constant banks 0 to 42, quarter pair 1 42 to 126, pair 0 126 to 210
+#   north strip 210 to 280.260 (70.260 high)
+# The channels and the west strip are held at 14 um of rows plus the halo, so
+# the bank field ends at 114.5 um. The stage writes these numbers for the
+# netlist in hand to reports/2_floorplan_plan.rpt.
+set CORE_UTILIZATION 47
+set CORE_ASPECT_RATIO 1.6
+setting CORE_CELL_AREA 0
+set CORE_MARGIN 2.16
+
+# Floorplan: macros
+# Bank instances are found by master and by these name patterns. The first
+# group of a bank pattern is the component, the second the quarter pair.
+set BANK_PATTERN {u_bank_([xyzw])_([01])[./]u_ram$}
+set CONST_PATTERN {const}
+set BANK_COLUMNS {x y z w}
+set MIRRORED_COLUMNS {x z}
+set MACRO_HALO 1.08
+set MIN_ROW_WIDTH 14.0
+
+# Floorplan: logic groups, for the width of strips and channels
+# Each group lists glob patterns on register names. Logic in front of a
+# register counts with that register's group. Unmatched logic goes east.
+set LOGIC_GROUPS {
+  west       {u_intake* u_decode* u_fetch*}
+  north      {u_ahb* u_sync* u_cdc*}
+  channel_xy {u_bank_x_* u_bank_y_* u_const*}
+  channel_zw {u_bank_z_* u_bank_w_*}
+  east       {u_xbar* u_prev* u_result* u_operand*}
+}
+set PLACEABLE_DENSITY 0.65
+
+# Floorplan: pins
+set PIN_LAYER_SIDE M4
+set PIN_LAYER_TOP M5
+set PIN_STEP_SIDE 0.192
+set PIN_STEP_TOP 0.192
+
+# Power grid
+# Pairs of 0.544 um straps at 10.8 um on M7, about 12% of its tracks
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE 25
+set PDN_RAIL_WIDTH 0.018
+set PDN_M7_WIDTH 0.544
+set PDN_M7_SPACING 0.544
+set PDN_M7_PITCH 10.8
+set PDN_M7_OFFSET 2.16
+set PDN_CUT_PITCH 0.078
+
+# Placement
+set PLACE_DENSITY 0.60
+set PLACE_SEED 1
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
