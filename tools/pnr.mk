@@ -1,0 +1,8 @@
+# Place and route tool
+
+PNR_EXE ?= laypnr
+PNR_THREADS ?= 4
+PNR = $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -exit
+
+# Run a script with a log: $(call PNR_LOGGED,LOG,SCRIPT)
+PNR_LOGGED = $(PNR) -log $(1) $(2)
