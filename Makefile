@@ -1,0 +1,31 @@
+# isu_slice: RTL to hand-off views
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+include tools/synth.mk
+-include tools/sim.mk
+-include tools/equiv.mk
+
+SIGNOFF_CONFIG := signoff/isu_slice.toml
+
+.PHONY: help ci ci-signoff ci-flow early signoff
+
+help:
+	@echo "make bench       testbench runs on the RTL"
+	@echo "make synth       synthesis to build/isu_slice/1_synth.v"
+	@echo "make place       floorplan, grid, scan and placement"
+	@echo "make ci          the checks that run on every landing"
+	@echo "make signoff     every level from RTL to GDS, then sign-off and the own target checks"
+
+# Checks on every landing
+ci: ci-signoff ci-flow
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci
+
+ci-flow: place check-floorplan equiv early
+
+early: $(RESULTS_DIR)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD_DIR)/signoff/early
