@@ -85,11 +85,12 @@ set MIN_ROW_WIDTH 14.0
 # Each group lists glob patterns on register names. Logic in front of a
 # register counts with that register's group. Unmatched logic goes east.
 set LOGIC_GROUPS {
-  west       {u_intake* u_decode* u_fetch*}
-  north      {u_ahb* u_sync* u_cdc*}
-  channel_xy {u_bank_x_* u_bank_y_* u_const*}
-  channel_zw {u_bank_z_* u_bank_w_*}
-  east       {u_xbar* u_prev* u_result* u_operand*}
+  west       {u_intake* u_fetch_buffer* u_bank_ctrl*}
+  north      {u_ahb* u_core_reset*}
+  channel_xy {u_collector_pair*g_group?[01]?* u_collector_const*}
+  channel_zw {u_collector_pair*g_group?[23]?*}
+  east       {u_crossbar* u_forward* u_issue*}
+}
 }
 set PLACEABLE_DENSITY 0.65
 
@@ -100,17 +101,85 @@ set PIN_STEP_SIDE 0.192
 set PIN_STEP_TOP 0.192
 
 # Power grid
-# Pairs of 0.544 um straps at 10.8 um on M7, about 12% of its tracks
+# M6 carries no straps over the rows, because a strap wide enough to matter
+# covers rails of both nets and blocks the other net's M1 to M7 stacks, and
+# one centred on a rail of its own net leaves that rail with no via to M7.
+# M6 strap pairs lie instead over the SRAMs, each strap on a bank supply
+# stripe of its own net, joining the stripes to the M7 straps and leaving
+# bands of M6 between the pairs free for the read bits.
+# On M7, pairs of 0.544 um straps at 10.8 um take about 12% of the tracks.
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAP_DISTANCE 25
 set PDN_RAIL_WIDTH 0.018
+set PDN_M6_WIDTH 0.288
+set PDN_M6_PITCH 21.6
+set PDN_M6_START 10.8
 set PDN_M7_WIDTH 0.544
 set PDN_M7_SPACING 0.544
 set PDN_M7_PITCH 10.8
 set PDN_M7_OFFSET 2.16
 set PDN_CUT_PITCH 0.078
 
+# Scan
+# Every DFFHQN flop becomes the SDFH of its size, which also has only QN, so
+# each stage of a chain inverts.
+set SCAN_SWAP_FROM {^DFFHQNx(\d)_ASAP7_75t_(\w+)$}
+set SCAN_SWAP_TO {SDFHx\1_ASAP7_75t_\2}
+set SCAN_ENABLE_PORT scan_en
+set SCAN_EXCLUDE {u_core_reset.*}
+
+# Scan: chains
+# Chains take the scan ports in the order of the clocks here, so clk has
+# chains 0 to 15 and hclk chain 16. A synchronizer's first stage is always
+# followed by its own second stage.
+set SCAN_CHAINS {clk 16 hclk 1}
+set SCAN_IN_PORT scan_in
+set SCAN_OUT_PORT scan_out
+set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
+set SCAN_SYNC_INSTANCES {*_sync}
+set SCAN_GATE_PATTERN {^ICG}
+set SCAN_GATE_CLOCK_PIN CLK
+
+# Timing corners, from placement on
+# Setup is repaired at SS and hold at FF. ASAP7 has one set of wire values,
+# which both corners take.
+set CORNERS {slow fast}
+set FAST_LIB_FILES {}
+foreach vt $ASAP7_USE_VT {
+  foreach group {AO_${vt}VT_FF_nldm_211120.lib.gz INVBUF_${vt}VT_FF_nldm_220122.lib.gz
+                 OA_${vt}VT_FF_nldm_211120.lib.gz SIMPLE_${vt}VT_FF_nldm_211120.lib.gz
+                 SEQ_${vt}VT_FF_nldm_220123.lib} {
+    lappend FAST_LIB_FILES $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+foreach master $MACRO_MASTERS {
+  lappend FAST_LIB_FILES $PLATFORM_DIR/lib/NLDM/$master.lib
+}
+
 # Placement
+# The scan flops may be resized among themselves once swapped in.
 set PLACE_DENSITY 0.60
 set PLACE_SEED 1
-set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG*}
+
+# Clock trees
+# Clock wires are priced as M5, whose 19 ohm/um the routed trees mostly see,
+# in place of the platform's 51. SRAM_CLOCK_LEAD (ps, slow corner) clocks the
+# SRAMs early enough to cover most of their 50 ps input hold time.
+set CTS_WIRE_LAYER M5
+set CTS_BUFFERS {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
+set SRAM_CLOCK_PIN clk
+set SRAM_CLOCK_BUFFER BUFx8_ASAP7_75t_SL
+set SRAM_CLOCK_LEAD 60
+set CTS_TAP_TOLERANCE 10
+set HOLD_SLACK_MARGIN 8
+
+# Routing
+# Detailed routing starts only from global routes with no overflow and from
+# timing within these misses (ps).
+set ROUTE_MAX_SETUP_MISS 100
+set ROUTE_MAX_HOLD_MISS 20
+
+# Finishing
+set FILL_CELLS {FILLERxp5_ASAP7_75t_R}

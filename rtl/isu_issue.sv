@@ -95,9 +95,8 @@ module isu_issue (
     end
   end
 
-  // Drop the valid and illegal flags as soon as the core reset asserts
-  assign alu_valid = valid_q & core_rst_n;
-  assign alu_illegal = illegal_q & core_rst_n;
+  assign alu_valid = valid_q;
+  assign alu_illegal = illegal_q;
   assign alu_wave = wave_q;
   assign alu_quarter = quarter_q;
   assign alu_operand = operand_q;
