@@ -35,6 +35,8 @@ puts $settings "{
  \"core_utilization\": $CORE_UTILIZATION,
  \"core_aspect_ratio\": $CORE_ASPECT_RATIO,
  \"core_cell_area\": $CORE_CELL_AREA,
+ \"placed_area_factor\": $PLACED_AREA_FACTOR,
+ \"macro_gap\": $MACRO_GAP,
  \"core_margin\": $CORE_MARGIN,
  \"macro_masters\": [json_list $MACRO_MASTERS],
  \"bank_pattern\": \"[string map {\\ \\\\} $BANK_PATTERN]\",

@@ -11,16 +11,19 @@ RESULTS_DIR ?= $(BUILD_DIR)/isu_slice
 REPORTS_DIR ?= $(RESULTS_DIR)/reports
 LOG_DIR ?= $(RESULTS_DIR)/logs
 STAMP_DIR ?= $(BUILD_DIR)/stamps
+SELFTEST_DIR ?= $(BUILD_DIR)/selftest
 SYNTH_NETLIST ?= $(RESULTS_DIR)/1_synth.v
+FINAL_GDS ?= $(RESULTS_DIR)/6_final.gds
 SDC_FILE ?= $(FLOW_ROOT)/constraints/isu_slice_func.sdc
 CORE_CELL_AREA ?=
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 OPENROAD_EXE ?= openroad
+KLAYOUT ?= klayout
 TIME_CMD ?= /usr/bin/time -f '%e s wall, %U s user, %M kB peak'
 export TECH_DIR RESULTS_DIR REPORTS_DIR SYNTH_NETLIST SDC_FILE CORE_CELL_AREA PYTHON
 
-.PHONY: tech floorplan pdn place place-picture check-floorplan check-straps check-gds-layers check-selftest FORCE
+.PHONY: tech floorplan pdn scan stitch place cts route final check-scan check-scan-selftest place-picture check-floorplan check-straps check-gds-layers check-selftest FORCE
 
 # Content stamps
 # A stamp is rewritten only when the sum of its file changes, so that a stage
@@ -69,21 +72,57 @@ $(RESULTS_DIR)/3_pdn.odb $(RESULTS_DIR)/3_pdn.def &: \
     $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/2_floorplan.odb $(FLOW_ROOT)/flow/pdn.tcl,$(call stamp,$(file)))
 	$(call run_stage,3_pdn,pdn)
 
+$(RESULTS_DIR)/3_scan.odb $(RESULTS_DIR)/3_scan.def &: \
+    $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/3_pdn.odb $(FLOW_ROOT)/flow/scan_swap.tcl,$(call stamp,$(file)))
+	$(call run_stage,3_scan,scan_swap)
+
+$(RESULTS_DIR)/4_1_stitch.odb $(RESULTS_DIR)/4_1_stitch.def $(RESULTS_DIR)/4_1_stitch.v &: \
+    $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/3_scan.odb $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl plan_scan.py),$(call stamp,$(file)))
+	$(call run_stage,4_1_stitch,scan_stitch)
+
 $(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def &: \
-    $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/3_pdn.odb $(FLOW_ROOT)/flow/place.tcl,$(call stamp,$(file)))
+    $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/4_1_stitch.odb $(addprefix $(FLOW_ROOT)/flow/,corners.tcl place.tcl),$(call stamp,$(file)))
 	$(call run_stage,4_place,place)
 
 $(REPORTS_DIR)/4_place.png: $(foreach file,$(RESULTS_DIR)/4_place.def $(FLOW_ROOT)/flow/draw_placement.tcl,$(call stamp,$(file)))
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_splash -exit $(FLOW_ROOT)/flow/draw_placement.tcl \
 	  > $(LOG_DIR)/4_place_picture.log 2>&1
 
+$(RESULTS_DIR)/5_cts.odb $(RESULTS_DIR)/5_cts.def &: \
+    $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/4_place.odb $(addprefix $(FLOW_ROOT)/flow/,corners.tcl cts.tcl),$(call stamp,$(file)))
+	$(call run_stage,5_cts,cts)
+
+$(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_2_route.def &: \
+    $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/5_cts.odb $(addprefix $(FLOW_ROOT)/flow/,corners.tcl route.tcl),$(call stamp,$(file)))
+	$(call run_stage,5_route,route)
+
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: \
+    $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/5_2_route.odb $(addprefix $(FLOW_ROOT)/flow/,corners.tcl finish.tcl),$(call stamp,$(file)))
+	$(call run_stage,6_final,finish)
+
+# Stream the final layout with the cells' GDS and the seven-layer layer map
+# The SRAMs have no GDS and stay empty cells.
+CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(FINAL_GDS): $(foreach file,$(RESULTS_DIR)/6_final.def $(TECH_DIR)/asap7_7m.lyt,$(call stamp,$(file)))
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=isu_slice -rd in_def=$(RESULTS_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(TECH_DIR)/asap7_7m.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1
+
+$(REPORTS_DIR)/6_final.png: $(foreach file,$(RESULTS_DIR)/6_final.def $(FLOW_ROOT)/flow/draw_routing.tcl,$(call stamp,$(file)))
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_splash -exit $(FLOW_ROOT)/flow/draw_routing.tcl \
+	  > $(LOG_DIR)/6_final_picture.log 2>&1
+
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 pdn: $(RESULTS_DIR)/3_pdn.odb
+scan: $(RESULTS_DIR)/3_scan.odb
+stitch: $(RESULTS_DIR)/4_1_stitch.odb
+cts: $(RESULTS_DIR)/5_cts.odb
+route: $(RESULTS_DIR)/5_2_route.odb
+final: $(RESULTS_DIR)/6_final.odb $(FINAL_GDS) $(REPORTS_DIR)/6_final.png
 place: $(RESULTS_DIR)/4_place.odb $(REPORTS_DIR)/4_place.png
 place-picture: $(REPORTS_DIR)/4_place.png
 
 # Own checks
-FINAL_GDS ?= $(RESULTS_DIR)/6_final.gds
 
 check-floorplan: $(RESULTS_DIR)/4_place.def
 	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $< --tech-dir $(TECH_DIR) \
@@ -95,8 +134,17 @@ check-straps: $(RESULTS_DIR)/3_pdn.def
 check-gds-layers:
 	$(KLAYOUT_PYTHON) $(FLOW_ROOT)/scripts/check_gds_layers.py $(FINAL_GDS)
 
+# Shift every scan chain of the stitched netlist
+check-scan: $(RESULTS_DIR)/4_1_stitch.v
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_scan.py $< --report $(REPORTS_DIR)/4_1_scan_chains.rpt
+
+check-scan-selftest: $(RESULTS_DIR)/4_1_stitch.v
+	@mkdir -p $(SELFTEST_DIR)
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_scan.py $< --make-broken $(SELFTEST_DIR)/broken_chain.v
+	! $(PYTHON) $(FLOW_ROOT)/scripts/check_scan.py $(SELFTEST_DIR)/broken_chain.v
+	@echo "check-scan-selftest: the check failed on the broken chain"
+
 # Each check must fail on its bad case
-SELFTEST_DIR ?= $(BUILD_DIR)/selftest
 check-selftest: $(RESULTS_DIR)/4_place.def $(TECH_FILES)
 	@mkdir -p $(SELFTEST_DIR)/tech
 	cp $(TECH_FILES) $(SELFTEST_DIR)/tech/

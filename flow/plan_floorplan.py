@@ -109,6 +109,7 @@ def main():
     row = settings["row_height"]
     track = settings["macro_track_step"]
     halo = settings["macro_halo"]
+    gap = settings["macro_gap"]
     min_row = settings["min_row_width"]
     density = settings["placeable_density"]
     margin = settings["core_margin"]
@@ -117,7 +118,7 @@ def main():
     banks, consts = find_macros(cells, settings)
     macro_area = sum(cell["width"] * cell["height"] for cell in cells if cell["block"])
     netlist_cell_area = sum(cell["width"] * cell["height"] for cell in cells if not cell["block"])
-    cell_area = settings["core_cell_area"] or netlist_cell_area
+    cell_area = settings["core_cell_area"] or netlist_cell_area * settings["placed_area_factor"]
     print(f"plan_floorplan: {len(cells)} instances, cell area {netlist_cell_area:.1f} um2 in the netlist, "
           f"{cell_area:.1f} um2 used for sizing, macro area {macro_area:.1f} um2")
 
@@ -136,8 +137,9 @@ def main():
     bank_width = banks[("x", 0)]["width"]
     bank_height = banks[("x", 0)]["height"]
     const_height = consts[0]["height"]
-    bank_bottom = const_height
-    field_top = const_height + 2 * bank_height
+    bank_bottom = snap_up(const_height + gap, track)
+    pair0_bottom = snap_up(bank_bottom + bank_height + gap, track)
+    field_top = pair0_bottom + bank_height
     if field_top + min_row + halo > core_height:
         sys.exit(f"plan_floorplan: columns of {field_top:.2f} um leave no north strip in a core "
                  f"{core_height:.2f} um high")
@@ -149,7 +151,7 @@ def main():
     column_x = {}
     column_x["x"] = west_width
     column_x["y"] = snap_up(column_x["x"] + bank_width + channel_xy, site)
-    column_x["z"] = snap_up(column_x["y"] + bank_width, site)
+    column_x["z"] = snap_up(column_x["y"] + bank_width + gap, site)
     column_x["w"] = snap_up(column_x["z"] + bank_width + channel_zw, site)
     field_end = column_x["w"] + bank_width
     east_width = core_width - field_end
@@ -171,7 +173,7 @@ def main():
         orient = "MY" if column in settings["mirrored_columns"] else "R0"
         for pair in (0, 1):
             cell = banks[(column, pair)]
-            y = bank_bottom + (1 - pair) * bank_height
+            y = pair0_bottom if pair == 0 else bank_bottom
             placements.append((cell, column_x[column], y, orient, column))
     for cell, column in zip(consts, ("x", "y")):
         orient = "MY" if column in settings["mirrored_columns"] else "R0"
@@ -197,7 +199,7 @@ def main():
         "north": box(0, field_top, field_end, core_height),
         "east": box(field_end, 0, core_width, core_height),
         "bank_field": box(column_x["x"], 0, field_end, field_top),
-        "pair_0": box(0, bank_bottom + bank_height, field_end, field_top),
+        "pair_0": box(0, pair0_bottom, field_end, field_top),
         "pair_1": box(0, bank_bottom, field_end, bank_bottom + bank_height),
         "const": box(0, 0, field_end, const_height),
     }
@@ -239,7 +241,7 @@ def main():
         f"east region       {east_width:10.3f} wide",
         f"constant banks    {0:10.3f} to {const_height:.3f}",
         f"quarter pair 1    {bank_bottom:10.3f} to {bank_bottom + bank_height:.3f}",
-        f"quarter pair 0    {bank_bottom + bank_height:10.3f} to {field_top:.3f}",
+        f"quarter pair 0    {pair0_bottom:10.3f} to {field_top:.3f}",
         f"north strip       {north_height:10.3f} high",
         f"macro halo        {halo:10.3f}, least row beside a macro {min_row}",
         "group areas (um2): " + ", ".join(f"{group} {area:.0f}" for group, area in areas.items()),

@@ -69,6 +69,10 @@ set MAX_ROUTING_LAYER M7
 set CORE_UTILIZATION 47
 set CORE_ASPECT_RATIO 1.6
 setting CORE_CELL_AREA 0
+# Scale the synthesized cell area to what placement holds, so that the core
+# meets its utilization after placement: scan flops, taps, port buffers and
+# repair took the netlist's 7,194 um2 to 10,122 um2 in the first placement.
+set PLACED_AREA_FACTOR 1.40
 set CORE_MARGIN 2.16
 
 # Floorplan: macros
@@ -79,6 +83,9 @@ set CONST_PATTERN {const}
 set BANK_COLUMNS {x y z w}
 set MIRRORED_COLUMNS {x z}
 set MACRO_HALO 1.08
+# Keep abutting macros apart: the router found M4 spacing faults where the
+# y and z columns and the stacked banks touched.
+set MACRO_GAP 0.54
 set MIN_ROW_WIDTH 14.0
 
 # Floorplan: logic groups, for the width of strips and channels
@@ -90,7 +97,6 @@ set LOGIC_GROUPS {
   channel_xy {u_collector_pair*g_group?[01]?* u_collector_const*}
   channel_zw {u_collector_pair*g_group?[23]?*}
   east       {u_crossbar* u_forward* u_issue*}
-}
 }
 set PLACEABLE_DENSITY 0.65
 
@@ -161,6 +167,9 @@ foreach master $MACRO_MASTERS {
 set PLACE_DENSITY 0.60
 set PLACE_SEED 1
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG*}
+# Free the delay cells for hold repair, which the weak-cell pattern above bars:
+# the first layout took about 8,600 buffers for hold.
+set HOLD_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Clock trees
 # Clock wires are priced as M5, whose 19 ohm/um the routed trees mostly see,
@@ -182,4 +191,4 @@ set ROUTE_MAX_SETUP_MISS 100
 set ROUTE_MAX_HOLD_MISS 20
 
 # Finishing
-set FILL_CELLS {FILLERxp5_ASAP7_75t_R}
+set FILL_CELLS {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

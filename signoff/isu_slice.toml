@@ -4,10 +4,14 @@ include = "signoff/isu_slice.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout that is judged: -D layout=4_place judges the placed design
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/isu_slice/1_synth.v"
-def = "build/isu_slice/6_final.def"
-gds = "build/isu_slice/6_final.gds"
+def = "build/isu_slice/$layout.def"
+gds = "build/isu_slice/$layout.gds"
 
 # Seven-layer technology set-up, built by tech/make_tech.py
 [platform]
@@ -56,6 +60,57 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "the core reset synchronizer asserts with rst_n and releases on a clk edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "u_core_reset.second_stage"]
+to = ["u_ahb.u_core_running_sync.first_stage"]
+modes = ["func"]
+reason = "the fabric side's view of the core reset, taken from the core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the synchronized core reset asserts with rst_n and every core register takes it as a synchronous reset; a register that samples the assertion late is reset one edge later, well inside the 20 ns that rst_n is held, and the release is synchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+to = ["u_ahb.u_fabric_running_sync.first_stage"]
+gated_by = ["u_core_reset.second_stage"]
+reason = "the core's view of the fabric reset, cleared by the core reset"
+
+# Register access handshake between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_toggle", "u_ahb.acknowledge_toggle"]
+gated_by = ["u_ahb.u_fabric_running_sync.second_stage", "u_ahb.u_core_running_sync.second_stage", "u_core_reset.second_stage", "hresetn"]
+reason = "toggle handshake; each end is cleared while either side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.held_address", "u_ahb.held_write", "u_ahb.held_write_data"]
+reason = "held on hclk while the request toggle crosses, and read on clk only after its synchronizer shows the new request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.response_data"]
+to = ["u_ahb.hrdata"]
+reason = "held on clk while the acknowledge toggle crosses, and read on hclk only after its synchronizer shows the answer"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata"]
+reason = "word transfers only, so hsize and haddr[1:0] are ignored; only NONSEQ or SEQ starts a transfer; no register is wider than 12 bits"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,233 @@
+# Clock trees
+
+source [file join [file dirname [info script]] corners.tcl]
+
+load_corners $RESULTS_DIR/4_place.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Price clock wires as M5
+set_wire_rc -clock -layer $CTS_WIRE_LAYER
+
+# Take the SRAM clock pins off the net before the trees are built
+# The builder would else put the SRAMs on a macro tree of their own, clocked
+# far from their registers.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $MACRO_MASTERS [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set pin [$inst findITerm $SRAM_CLOCK_PIN]
+  lappend sram_clocks $pin [$pin getNet]
+  $pin disconnect
+}
+
+# Build the trees
+clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER
+estimate_parasitics -placement
+
+# Clock latency of a pin, late at the slow corner
+proc latency {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# Mean latency at the register clock pins of each clock
+set mean [dict create]
+set count [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [get_property [get_pins "[$inst getName]/CLK"] clocks]
+  if {$clock eq ""} {
+    continue
+  }
+  set name [get_name [lindex $clock 0]]
+  if {![dict exists $mean $name]} {
+    dict set mean $name 0.0
+  }
+  dict incr count $name
+  dict set mean $name [expr {[dict get $mean $name] + [latency "[$inst getName]/CLK"]}]
+}
+dict for {name total} $mean {
+  dict set mean $name [expr {$total / [dict get $count $name]}]
+  puts [format "cts: %s registers %d, mean latency %.1f ps" $name [dict get $count $name] [dict get $mean $name]]
+}
+
+# Whether a tree cell lies behind a clock gate
+proc behind_gate {inst} {
+  while {1} {
+    set net ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[[$driver getMaster] isSequential]} {
+      return 1
+    }
+    set inst $driver
+  }
+}
+
+# Ungated clock tree nets that can feed an SRAM, with their latency and place
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      continue
+    }
+    set clocks [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] clocks]
+    if {[llength $clocks] != 1 || [behind_gate $inst]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend taps [list $net [get_name [lindex $clocks 0]] \
+      [latency "[$inst getName]/[[$iterm getMTerm] getName]"] $x $y]
+  }
+}
+
+# Hang each SRAM on the register tree through a buffer of its own
+# The SRAM is to be clocked SRAM_CLOCK_LEAD before the mean register, which
+# covers most of its hold time on its inputs and costs their setup as much.
+# The tap is the nearest tree net within CTS_TAP_TOLERANCE of that latency,
+# or failing one, the nearest net of the closest latency.
+proc sram_clock {pin} {
+  set port [lindex [[$pin getNet] getBTerms] 0]
+  foreach candidate [all_clocks] {
+    foreach source [get_property $candidate sources] {
+      if {$port ne "" && [get_name $source] eq [$port getName]} {
+        return [get_name $candidate]
+      }
+    }
+  }
+  error "cts: the clock pin of [[$pin getInst] getName] is not on a clock port's net"
+}
+
+proc nearest_tap {clock target x y} {
+  set best ""
+  set best_cost ""
+  foreach tap $::taps {
+    lassign $tap net tap_clock tap_latency tap_x tap_y
+    if {$tap_clock ne $clock} {
+      continue
+    }
+    set miss [expr {abs($tap_latency - $target)}]
+    set cost [expr {($miss > $::CTS_TAP_TOLERANCE ? 1e6 * $miss : 0) + abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set buffer_master [$db findMaster $SRAM_CLOCK_BUFFER]
+set srams {}
+set index 0
+foreach {pin old_net} $sram_clocks {
+  $pin connect $old_net
+  set clock [sram_clock $pin]
+  $pin disconnect
+  set target [expr {[dict get $mean $clock] - $SRAM_CLOCK_LEAD}]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  set buffer_net [odb::dbNet_create $block "sram_clock_$index"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  $pin connect $buffer_net
+  lappend srams [list $pin $buffer $clock $target $pin_x $pin_y]
+  incr index
+}
+
+# Tap each SRAM, then tap again less the delay that its branch added
+foreach round {1 2} {
+  foreach sram $srams {
+    lassign $sram pin buffer clock target pin_x pin_y
+    set input [$buffer findITerm A]
+    set aim $target
+    if {$round == 2} {
+      set aim [expr {$target - [latency "[[$pin getInst] getName]/$SRAM_CLOCK_PIN"] + $tap_latency_of($buffer)}]
+      $input disconnect
+    }
+    lassign [nearest_tap $clock $aim $pin_x $pin_y] net tap_clock tap_latency x y
+    set tap_latency_of($buffer) $tap_latency
+    $input connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set report [open $REPORTS_DIR/5_cts_sram_taps.rpt w]
+foreach sram $srams {
+  lassign $sram pin buffer clock target
+  set net [[$buffer findITerm A] getNet]
+  puts $report [format "%-20s %-6s tap %-28s target %6.1f ps, SRAM clock %6.1f ps" [[$pin getInst] getName] $clock \
+    [$net getName] $target [latency "[[$pin getInst] getName]/$SRAM_CLOCK_PIN"]]
+}
+close $report
+
+# Time against the built trees
+# The constraints are read again so that the port delays count from the mean
+# clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $SDC_FILE
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the trees before repair
+set clocks $REPORTS_DIR/5_cts_clock.rpt
+set file [open $clocks w]
+dict for {name total} $mean {
+  puts $file [format "%-5s registers %6d, mean latency %.1f ps" $name [dict get $count $name] $total]
+}
+close $file
+report_clock_latency -digits 1 >> $clocks
+report_clock_skew -digits 1 >> $clocks
+report_clock_skew -hold -digits 1 >> $clocks
+report_timing_summary $REPORTS_DIR/5_cts_before_repair.rpt
+puts [exec cat $REPORTS_DIR/5_cts_before_repair.rpt]
+
+# Repair setup, then hold with a margin at the fast corner
+repair_timing -setup
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Report timing after repair
+set timing $REPORTS_DIR/5_cts_timing.rpt
+report_timing_summary $timing
+foreach clock {clk hclk} {
+  report_checks -path_delay max -corner slow -path_group $clock -group_path_count 3 -digits 1 >> $timing
+  report_checks -path_delay min -corner fast -path_group $clock -group_path_count 3 -digits 1 >> $timing
+}
+report_clock_skew -digits 1 >> $timing
+report_path_limits $timing 10
+puts [exec cat $REPORTS_DIR/5_cts_timing.rpt | head -2]
+
+report_stage 5_cts 1
+write_stage 5_cts
