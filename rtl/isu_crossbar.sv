@@ -27,7 +27,7 @@ module isu_crossbar (
   // Previous results
   input  logic [319:0]  result,
   input  logic [2559:0] store,
-  input  logic [8:0]    forward_select,
+  input  logic [89:0]   forward_select,
 
   output logic [959:0]  operand
 );
@@ -46,8 +46,8 @@ module isu_crossbar (
   logic         issue_odd;
   logic [1:0]   line_number [15];
 
-  // Quarter select for the next operand load
-  logic [5:0]   quarter_select;
+  // Quarter select for the next operand load, one copy per lane and component
+  logic [5:0]   quarter_select [2][4];
   logic [5:0]   quarter_select_d;
   logic         quarter_odd;
 
@@ -131,20 +131,25 @@ module isu_crossbar (
                              (phase == 2'd3) & ~quarter_odd, (phase == 2'd2) & ~quarter_odd,
                              phase == 2'd1, phase == 2'd0};
 
+  // Copy the quarter select so that each copy drives one component of one lane
   always_ff @(posedge clk) begin
-    quarter_select <= quarter_select_d;
+    for (int l = 0; l < 2; l++) begin
+      for (int c = 0; c < 4; c++) begin
+        quarter_select[l][c] <= quarter_select_d;
+      end
+    end
   end
 
   // Register words of the current quarter, per lane
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       for (int r = 0; r < 12; r++) begin
-        register_word[l][r] = ({32{quarter_select[0]}} & pair0_word[128*r+32*l +: 32])
-                            | ({32{quarter_select[1]}} & pair0_word[128*r+64+32*l +: 32])
-                            | ({32{quarter_select[2]}} & pair1_word[128*r+32*l +: 32])
-                            | ({32{quarter_select[3]}} & pair1_word[128*r+64+32*l +: 32])
-                            | ({32{quarter_select[4]}} & pair1_word[1536+128*r+32*l +: 32])
-                            | ({32{quarter_select[5]}} & pair1_word[1536+128*r+64+32*l +: 32]);
+        register_word[l][r] = ({32{quarter_select[l][r/3][0]}} & pair0_word[128*r+32*l +: 32])
+                            | ({32{quarter_select[l][r/3][1]}} & pair0_word[128*r+64+32*l +: 32])
+                            | ({32{quarter_select[l][r/3][2]}} & pair1_word[128*r+32*l +: 32])
+                            | ({32{quarter_select[l][r/3][3]}} & pair1_word[128*r+64+32*l +: 32])
+                            | ({32{quarter_select[l][r/3][4]}} & pair1_word[1536+128*r+32*l +: 32])
+                            | ({32{quarter_select[l][r/3][5]}} & pair1_word[1536+128*r+64+32*l +: 32]);
       end
     end
   end
@@ -161,11 +166,11 @@ module isu_crossbar (
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       for (int s = 0; s < 5; s++) begin
-        previous_word[l][s] = {32{forward_select[0]}} & result[32*(5*l+s) +: 32];
+        previous_word[l][s] = {32{forward_select[9*(5*l+s)]}} & result[32*(5*l+s) +: 32];
         for (int e = 0; e < 2; e++) begin
           for (int q = 0; q < 4; q++) begin
             previous_word[l][s] = previous_word[l][s]
-                                | ({32{forward_select[1+4*e+q]}} & store[320*(4*e+q)+32*(5*l+s) +: 32]);
+                                | ({32{forward_select[9*(5*l+s)+1+4*e+q]}} & store[320*(4*e+q)+32*(5*l+s) +: 32]);
           end
         end
       end

@@ -17,7 +17,7 @@ module isu_forward (
   // PV and PS sources for the crossbar
   output logic [319:0]  result,
   output logic [2559:0] store,
-  output logic [8:0]    forward_select,
+  output logic [89:0]   forward_select,
 
   // Bank write-back words, {quarter pair 1, quarter pair 0} per component
   input  logic [11:0]   writeback_slot,
@@ -172,8 +172,11 @@ module isu_forward (
     end
   end
 
+  // Copy the forward select once per lane and slot to keep each copy's load small
   always_ff @(posedge clk) begin
-    forward_select <= forward_select_d;
+    for (int copy = 0; copy < 10; copy++) begin
+      forward_select[9*copy +: 9] <= forward_select_d;
+    end
   end
 
   // Assemble the write-back words at E17 from the taken entry and quarter 3 in the result register

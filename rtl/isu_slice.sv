@@ -125,7 +125,7 @@ module isu_slice (
   logic [767:0]  const_word;
   logic [319:0]  result;
   logic [2559:0] store;
-  logic [8:0]    forward_select;
+  logic [89:0]   forward_select;
   logic [11:0]   writeback_slot;
   logic [1023:0] writeback_word;
   logic [959:0]  operand;
