@@ -25,7 +25,7 @@ ci: ci-signoff ci-flow
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci
 
-ci-flow: place check-floorplan equiv early
+ci-flow: place check-place check-floorplan equiv early
 
 early: $(RESULTS_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD_DIR)/signoff/early

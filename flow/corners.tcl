@@ -16,6 +16,7 @@ proc load_corners {odb} {
   }
   read_db $odb
   read_sdc $::SDC_FILE
+  apply_flow_targets
   source $::SET_RC_TCL
   source $::FASTROUTE_TCL
   set_dont_use $::DONT_USE_CELLS

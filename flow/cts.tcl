@@ -194,6 +194,7 @@ close $report
 # clock arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $SDC_FILE
+apply_flow_targets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -210,7 +211,8 @@ report_clock_skew -hold -digits 1 >> $clocks
 report_timing_summary $REPORTS_DIR/5_cts_before_repair.rpt
 puts [exec cat $REPORTS_DIR/5_cts_before_repair.rpt]
 
-# Repair setup, then hold with a margin at the fast corner
+# Repair limits and setup, then hold with a margin at the fast corner
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 detailed_placement

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 set ::clock_tree_built 1
-load_corners $RESULTS_DIR/5_2_route.odb
+load_corners $RESULTS_DIR/5_3_repair.odb
 set_propagated_clock [all_clocks]
 
 # Fill the rows

@@ -23,7 +23,7 @@ KLAYOUT ?= klayout
 TIME_CMD ?= /usr/bin/time -f '%e s wall, %U s user, %M kB peak'
 export TECH_DIR RESULTS_DIR REPORTS_DIR SYNTH_NETLIST SDC_FILE CORE_CELL_AREA PYTHON
 
-.PHONY: tech floorplan pdn scan stitch place cts route final check-scan check-scan-selftest place-picture check-floorplan check-straps check-gds-layers check-selftest FORCE
+.PHONY: route-repair check-place tech floorplan pdn scan stitch place cts route final check-scan check-scan-selftest place-picture check-floorplan check-straps check-gds-layers check-selftest FORCE
 
 # Content stamps
 # A stamp is rewritten only when the sum of its file changes, so that a stage
@@ -53,7 +53,7 @@ $(TECH_FILES) &: $(foreach file,$(TECH_SCRIPTS) $(FLOW_ROOT)/tools/pnr.mk,$(call
 tech: $(TECH_FILES)
 
 # Stages
-FLOW_COMMON := $(addprefix $(FLOW_ROOT)/,flow/settings.tcl flow/load.tcl tools/pnr.mk) \
+FLOW_COMMON := $(addprefix $(FLOW_ROOT)/,flow/settings.tcl flow/load.tcl tools/pnr.mk tools/pnr_hooks.tcl) \
   $(TECH_DIR)/asap7_tech_7m.lef $(TECH_DIR)/make_tracks.tcl $(TECH_DIR)/setRC.tcl $(TECH_DIR)/fastroute.tcl \
   $(SDC_FILE)
 
@@ -96,8 +96,12 @@ $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_2_route.def &: \
     $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/5_cts.odb $(addprefix $(FLOW_ROOT)/flow/,corners.tcl route.tcl),$(call stamp,$(file)))
 	$(call run_stage,5_route,route)
 
+$(RESULTS_DIR)/5_3_repair.odb $(RESULTS_DIR)/5_3_repair.def &: \
+    $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/5_2_route.odb $(addprefix $(FLOW_ROOT)/flow/,corners.tcl route_repair.tcl),$(call stamp,$(file)))
+	$(call run_stage,5_3_repair,route_repair)
+
 $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: \
-    $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/5_2_route.odb $(addprefix $(FLOW_ROOT)/flow/,corners.tcl finish.tcl),$(call stamp,$(file)))
+    $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/5_3_repair.odb $(addprefix $(FLOW_ROOT)/flow/,corners.tcl finish.tcl),$(call stamp,$(file)))
 	$(call run_stage,6_final,finish)
 
 # Stream the final layout with the cells' GDS and the seven-layer layer map
@@ -118,6 +122,7 @@ scan: $(RESULTS_DIR)/3_scan.odb
 stitch: $(RESULTS_DIR)/4_1_stitch.odb
 cts: $(RESULTS_DIR)/5_cts.odb
 route: $(RESULTS_DIR)/5_2_route.odb
+route-repair: $(RESULTS_DIR)/5_3_repair.odb
 final: $(RESULTS_DIR)/6_final.odb $(FINAL_GDS) $(REPORTS_DIR)/6_final.png
 place: $(RESULTS_DIR)/4_place.odb $(REPORTS_DIR)/4_place.png
 place-picture: $(REPORTS_DIR)/4_place.png
@@ -158,3 +163,11 @@ check-selftest: $(RESULTS_DIR)/4_place.def $(TECH_FILES)
 	  --lef $(TECH_DIR)/asap7_tech_7m.lef
 	! $(KLAYOUT_PYTHON) $(FLOW_ROOT)/scripts/check_gds_layers.py $(SELFTEST_DIR)/m8_shape.gds
 	@echo "check-selftest: every check failed on its bad case"
+
+# Fail on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply in the placed design
+check-place: $(RESULTS_DIR)/4_place.odb
+	@mkdir -p $(LOG_DIR)
+	$(call PNR_LOGGED,$(LOG_DIR)/check_place.log,$(FLOW_ROOT)/flow/check_place.tcl)
+	@! grep -E 'STA-03[0-9][0-9].*(not found|does nothing)' $(LOG_DIR)/4_place.log $(LOG_DIR)/check_place.log \
+	  || { echo "check-place: a constraint matches nothing"; exit 1; }

@@ -2,6 +2,24 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# Read the router's own hooks, which the make include names
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+# Apply the flow-only targets on top of the constraints
+proc apply_flow_targets {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay $::FLOW_SCAN_ENABLE_DELAY -clock clk [get_ports scan_en]
+  set_max_transition $::FLOW_MAX_TRANSITION [current_design]
+  # Check hold from rst_n, which scan shift times into the reset synchronizer
+  reset_path -hold -from [get_ports rst_n]
+  set_input_delay -min 0 -clock clk [get_ports rst_n]
+  if {[info procs pnr_after_constraints] ne ""} {
+    pnr_after_constraints
+  }
+}
+
 proc load_libraries {} {
   read_lef $::TECH_LEF
   foreach lef [concat $::SC_LEF $::ADDITIONAL_LEFS] {
@@ -16,6 +34,7 @@ proc load_stage {odb} {
   load_libraries
   read_db $odb
   read_sdc $::SDC_FILE
+  apply_flow_targets
   source $::SET_RC_TCL
 }
 

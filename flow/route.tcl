@@ -14,7 +14,8 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK
 global_route -congestion_report_file $REPORTS_DIR/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 
-# Repair timing on the global routes
+# Repair limits and timing on the global routes
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 detailed_placement

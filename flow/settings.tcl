@@ -24,6 +24,7 @@ setting TECH_DIR $ROOT_DIR/build/tech
 set TECH_LEF $TECH_DIR/asap7_tech_7m.lef
 set MAKE_TRACKS $TECH_DIR/make_tracks.tcl
 set SET_RC_TCL $TECH_DIR/setRC.tcl
+set RCX_RULES $PLATFORM_DIR/rcx_patterns.rules
 set FASTROUTE_TCL $TECH_DIR/fastroute.tcl
 set ASAP7_USE_VT {R L SL}
 set SC_LEF {}
@@ -184,11 +185,26 @@ set SRAM_CLOCK_LEAD 60
 set CTS_TAP_TOLERANCE 10
 set HOLD_SLACK_MARGIN 8
 
+# Flow-only timing targets
+# Time scan_en as a core input in the flow, so that its tree is buffered and
+# the shift paths get hold repair; sign-off holds it by case analysis per mode.
+# Hold from rst_n is checked too, since shift mode times it into the reset
+# synchronizer, where sign-off found a 25 ps removal miss.
+# Keep slews well inside the library's 320 ps, which the routed design broke
+# on long nets that estimates had under the limit.
+set FLOW_SCAN_ENABLE_DELAY 400
+set FLOW_MAX_TRANSITION 150
+
 # Routing
 # Detailed routing starts only from global routes with no overflow and from
 # timing within these misses (ps).
 set ROUTE_MAX_SETUP_MISS 100
 set ROUTE_MAX_HOLD_MISS 20
+
+# Repair on the routed database
+# Rounds of repair on extracted parasitics, each routed and extracted again.
+set ROUTED_REPAIR_ROUNDS 3
+set ROUTED_HOLD_MARGIN 5
 
 # Finishing
 set FILL_CELLS {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
