@@ -6,3 +6,6 @@ PNR = $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -exit
 
 # Run a script with a log: $(call PNR_LOGGED,LOG,SCRIPT)
 PNR_LOGGED = $(PNR) -log $(1) $(2)
+
+# Hooks that use the router's own commands
+export PNR_HOOKS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/pnr_hooks.tcl
