@@ -1,0 +1,19 @@
+// Integrated clock gate
+
+module ICGx1_ASAP7_75t_R (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+
+  reg enable_latch;
+
+  // Open while CLK is low
+  always_latch begin
+    if (!CLK) enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
