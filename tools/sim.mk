@@ -1,0 +1,69 @@
+# Bench runs in Poppy and Verilator
+
+SIM_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SIM_DIR ?= $(SIM_ROOT)/build/sim
+SIM_TOP := isu_slice_tb
+SIM_PERIOD_NS ?= 1.0
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+
+# One word a run, its plusargs joined by ':'
+SIM_RUNS ?= test=workload test=random:seed=1 test=random:seed=2 test=random:seed=3 \
+            test=forward test=fetch test=illegal test=meet test=core_reset \
+            test=fabric_reset test=ahb test=ready
+
+SIM_SOURCES := -f rtl/files.f -f tb/bench.f
+SIM_DEPENDS := $(wildcard $(SIM_ROOT)/rtl/*.sv $(SIM_ROOT)/rtl/files.f $(SIM_ROOT)/tb/*.sv \
+                          $(SIM_ROOT)/tb/models/*.sv $(SIM_ROOT)/tb/bench.f)
+
+POPPY_SIM := poppy sim --timescale 1ns/1ps --threads 1 --cache $(SIM_DIR)/poppy_cache \
+             $(SIM_SOURCES) --top $(SIM_TOP) --seed $(SIM_SEED)
+
+VERILATOR_BIN := $(SIM_DIR)/verilator/V$(SIM_TOP)
+
+.PHONY: sim sim-verilator sim-build
+
+# Run every entry in Poppy; a run passes only when its last line is BENCH PASS
+sim:
+	@mkdir -p $(SIM_DIR)
+	@cd $(SIM_ROOT) && failed=0; \
+	for run in $(SIM_RUNS); do \
+	  plusargs="+$$(echo $$run | sed 's/:/ +/g')"; \
+	  log=$(SIM_DIR)/poppy_$$(echo $$run | tr ':=' ',-').log; \
+	  start=$$(date +%s.%N); \
+	  $(POPPY_SIM) $$plusargs +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf '%-28s pass  %6.1f s\n' "$$plusargs" $$seconds; \
+	  else \
+	    printf '%-28s FAIL  %6.1f s  %s\n' "$$plusargs" $$seconds $$log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Build the bench as the sign-off does
+sim-build: $(VERILATOR_BIN)
+
+$(VERILATOR_BIN): $(SIM_DEPENDS)
+	@mkdir -p $(SIM_DIR)
+	cd $(SIM_ROOT) && verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(SIM_TOP) $(SIM_SOURCES) -Mdir $(SIM_DIR)/verilator > $(SIM_DIR)/verilator_build.log 2>&1
+
+# Verilator ends each run with report lines of its own, which start with '- '
+sim-verilator: $(VERILATOR_BIN)
+	@cd $(SIM_ROOT) && failed=0; \
+	for run in $(SIM_RUNS); do \
+	  plusargs="+$$(echo $$run | sed 's/:/ +/g')"; \
+	  log=$(SIM_DIR)/verilator_$$(echo $$run | tr ':=' ',-').log; \
+	  start=$$(date +%s.%N); \
+	  $(VERILATOR_BIN) $$plusargs +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf '%-28s pass  %6.1f s\n' "$$plusargs" $$seconds; \
+	  else \
+	    printf '%-28s FAIL  %6.1f s  %s\n' "$$plusargs" $$seconds $$log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
