@@ -17,13 +17,13 @@ FINAL_GDS ?= $(RESULTS_DIR)/6_final.gds
 SDC_FILE ?= $(FLOW_ROOT)/constraints/isu_slice_func.sdc
 CORE_CELL_AREA ?=
 PYTHON ?= python3
-KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
 OPENROAD_EXE ?= openroad
 KLAYOUT ?= klayout
 TIME_CMD ?= /usr/bin/time -f '%e s wall, %U s user, %M kB peak'
 export TECH_DIR RESULTS_DIR REPORTS_DIR SYNTH_NETLIST SDC_FILE CORE_CELL_AREA PYTHON
 
-.PHONY: route-repair check-place tech floorplan pdn scan stitch place cts route final check-scan check-scan-selftest place-picture check-floorplan check-straps check-gds-layers check-selftest FORCE
+.PHONY: readme-picture route-repair check-place tech floorplan pdn scan stitch place cts route final check-scan check-scan-selftest place-picture check-floorplan check-straps check-gds-layers check-selftest FORCE
 
 # Content stamps
 # A stamp is rewritten only when the sum of its file changes, so that a stage
@@ -106,11 +106,12 @@ $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &
 
 # Stream the final layout with the cells' GDS and the seven-layer layer map
 # The SRAMs have no GDS and stay empty cells.
+CELL_LEF := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(FINAL_GDS): $(foreach file,$(RESULTS_DIR)/6_final.def $(TECH_DIR)/asap7_7m.lyt,$(call stamp,$(file)))
-	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=isu_slice -rd in_def=$(RESULTS_DIR)/6_final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
-	  -rd tech_file=$(TECH_DIR)/asap7_7m.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1
+$(FINAL_GDS): $(foreach file,$(RESULTS_DIR)/6_final.def $(TECH_DIR)/asap7_7m.lyt $(FLOW_ROOT)/flow/stream_gds.py,$(call stamp,$(file)))
+	$(KLAYOUT_PYTHON) $(FLOW_ROOT)/flow/stream_gds.py --def $(RESULTS_DIR)/6_final.def --tech $(TECH_DIR)/asap7_7m.lyt \
+	  --lef $(CELL_LEF) --gds $(CELL_GDS) --top isu_slice --out $@ > $(LOG_DIR)/6_gds.log 2>&1
 
 $(REPORTS_DIR)/6_final.png: $(foreach file,$(RESULTS_DIR)/6_final.def $(FLOW_ROOT)/flow/draw_routing.tcl,$(call stamp,$(file)))
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_splash -exit $(FLOW_ROOT)/flow/draw_routing.tcl \
@@ -171,3 +172,7 @@ check-place: $(RESULTS_DIR)/4_place.odb
 	$(call PNR_LOGGED,$(LOG_DIR)/check_place.log,$(FLOW_ROOT)/flow/check_place.tcl)
 	@! grep -E 'STA-03[0-9][0-9].*(not found|does nothing)' $(LOG_DIR)/4_place.log $(LOG_DIR)/check_place.log \
 	  || { echo "check-place: a constraint matches nothing"; exit 1; }
+
+# Commit the small routing picture with the figures it goes with
+readme-picture: $(REPORTS_DIR)/6_final.png
+	convert $(REPORTS_DIR)/6_final_small.png -resize 420x -colors 64 $(FLOW_ROOT)/doc/isu_slice_layout.png
