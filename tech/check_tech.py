@@ -7,8 +7,8 @@ import re
 import sys
 from pathlib import Path
 
-DROPPED_LAYERS = ("M8", "M9", "V7", "V8")
-DROPPED_GDS_NUMBERS = ("75", "80", "85", "90")
+DROPPED_LAYERS = ("M8", "M9", "V7", "V8", "V9", "Pad")
+DROPPED_GDS_NUMBERS = ("75", "80", "85", "90", "95")
 
 FILES = {
     "lef": "asap7_tech_7m.lef",

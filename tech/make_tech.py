@@ -11,8 +11,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_tech  # noqa: E402
 
-DROPPED_LAYERS = ("M8", "M9", "V7", "V8")
-DROPPED_GDS_NUMBERS = ("75", "80", "85", "90")
+# The cut above M9 and the pad layer go too, since nothing can reach them once
+# M8 and M9 are gone, and the router's checker refuses a cut layer without vias.
+DROPPED_LAYERS = ("M8", "M9", "V7", "V8", "V9", "Pad")
+DROPPED_GDS_NUMBERS = ("75", "80", "85", "90", "95")
 TOP_LAYER = "M7"
 
 KIT_FILES = {
