@@ -5,12 +5,14 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include tools/synth.mk
--include tools/sim.mk
--include tools/equiv.mk
+include tools/sim.mk
+include tools/equiv.mk
+include tools/xcheck.mk
+include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/isu_slice.toml
 
-.PHONY: help ci ci-signoff ci-flow early signoff
+.PHONY: help ci ci-signoff ci-flow early signoff own-checks
 
 help:
 	@echo "make bench       testbench runs on the RTL"
@@ -29,3 +31,15 @@ ci-flow: place check-place check-floorplan equiv early
 
 early: $(RESULTS_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD_DIR)/signoff/early
+
+# Every level from RTL to GDS, then sign-off and the own target checks
+signoff: final
+	@mkdir -p $(BUILD_DIR)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD_DIR)/signoff/isu_slice.log; \
+	  status=$${PIPESTATUS[0]}; $(MAKE) own-checks; own=$$?; \
+	  tail -1 $(BUILD_DIR)/signoff/isu_slice.log; exit $$(( status || own ))
+
+SIGNOFF_CORES ?= 8
+
+# The targets that sign-off does not measure
+own-checks: check-floorplan check-straps check-gds-layers check-scan check-vt check-clock check-xprop

@@ -27,6 +27,13 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER
 estimate_parasitics -placement
 
+# Even out the gated branches against the free ones where the router's hooks give a way
+# The first routed tree had 93 ps of skew, with the collectors' gated branches latest.
+if {[info procs pnr_after_clock_tree] ne ""} {
+  pnr_after_clock_tree
+  estimate_parasitics -placement
+}
+
 # Clock latency of a pin, late at the slow corner
 proc latency {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]

@@ -184,6 +184,7 @@ set SRAM_CLOCK_BUFFER BUFx8_ASAP7_75t_SL
 set SRAM_CLOCK_LEAD 60
 set CTS_TAP_TOLERANCE 10
 set HOLD_SLACK_MARGIN 8
+set CTS_MAX_SKEW 30
 
 # Flow-only timing targets
 # Time scan_en as a core input in the flow, so that its tree is buffered and
