@@ -11,3 +11,8 @@ proc pnr_repair_routed {} {
     -extract_args [list -ext_model_file $::RCX_RULES] \
     -route_args [list -bottom_routing_layer M1 -top_routing_layer $::MAX_ROUTING_LAYER]
 }
+
+# Even out the clock trees
+proc pnr_after_clock_tree {} {
+  repair_clock_tree -max_skew $::CTS_MAX_SKEW -rounds 2
+}
