@@ -80,7 +80,7 @@ $(RESULTS_DIR)/4_1_stitch.odb $(RESULTS_DIR)/4_1_stitch.def $(RESULTS_DIR)/4_1_s
     $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/3_scan.odb $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl plan_scan.py),$(call stamp,$(file)))
 	$(call run_stage,4_1_stitch,scan_stitch)
 
-$(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def &: \
+$(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def $(RESULTS_DIR)/4_place.v &: \
     $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/4_1_stitch.odb $(addprefix $(FLOW_ROOT)/flow/,corners.tcl place.tcl),$(call stamp,$(file)))
 	$(call run_stage,4_place,place)
 

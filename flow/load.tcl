@@ -13,7 +13,7 @@ proc apply_flow_targets {} {
   set_input_delay $::FLOW_SCAN_ENABLE_DELAY -clock clk [get_ports scan_en]
   set_max_transition $::FLOW_MAX_TRANSITION [current_design]
   # Check hold from rst_n, which scan shift times into the reset synchronizer
-  reset_path -hold -from [get_ports rst_n]
+  unset_path_exceptions -hold -from [get_ports rst_n]
   set_input_delay -min 0 -clock clk [get_ports rst_n]
   if {[info procs pnr_after_constraints] ne ""} {
     pnr_after_constraints

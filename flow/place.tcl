@@ -30,3 +30,4 @@ puts [exec cat $REPORTS_DIR/4_place_timing.rpt | head -2]
 
 report_stage 4_place 1
 write_stage 4_place
+write_verilog $RESULTS_DIR/4_place.v
