@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] corners.tcl]
 
 load_corners $RESULTS_DIR/4_1_stitch.odb
 
+# Buffer every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Place the cells for timing at the slow corner
 global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED
 estimate_parasitics -placement

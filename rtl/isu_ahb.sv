@@ -265,8 +265,12 @@ module isu_ahb (
       for (int w = 0; w < 8; w++) begin
         base[8*w +: 8] <= 8'(32 * w);
       end
-    end else if (access && held_write && base_hit) begin
-      base[8*wave +: 8] <= held_write_data[7:0];
+    end else begin
+      for (int w = 0; w < 8; w++) begin
+        if (access && held_write && base_hit && wave == 3'(w)) begin
+          base[8*w +: 8] <= held_write_data[7:0];
+        end
+      end
     end
   end
 

@@ -277,12 +277,13 @@ module isu_intake (
     write_conflict = 1'b0;
     swizzle_reserved = 1'b0;
     for (int s = 0; s < 5; s++) begin
-      if (slot_writes[s]) begin
-        write_conflict = write_conflict | write_enable[slot_component[s]];
-        write_enable[slot_component[s]] = 1'b1;
-        write_register[5*slot_component[s] +: 5] = write_register[5*slot_component[s] +: 5]
-                                                 | slot_register[s];
-        write_slot[3*slot_component[s] +: 3] = write_slot[3*slot_component[s] +: 3] | 3'(s);
+      for (int c = 0; c < 4; c++) begin
+        if (slot_writes[s] && slot_component[s] == 2'(c)) begin
+          write_conflict = write_conflict | write_enable[c];
+          write_enable[c] = 1'b1;
+          write_register[5*c +: 5] = write_register[5*c +: 5] | slot_register[s];
+          write_slot[3*c +: 3] = write_slot[3*c +: 3] | 3'(s);
+        end
       end
       if (slot_busy[s] && intake_data[64*s+46 +: 2] == 2'b11) begin
         swizzle_reserved = 1'b1;
