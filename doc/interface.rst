@@ -104,6 +104,9 @@ Ports
 ``clk`` and ``hclk`` are asynchronous to each other. ``rst_n`` is asserted
 asynchronously and released through a two-stage synchronizer inside the slice.
 ``hresetn`` must be released synchronously to ``hclk`` and is used directly.
+With ``test_mode`` at 1, ``rst_n`` acts on the core directly, without the
+synchronizer, so that a tester controls the reset: the core is in reset
+exactly while ``rst_n`` is low.
 Each reset must be held asserted for at least 20 ns. Hold ``scan_en`` and
 ``test_mode`` at 0 in functional operation.
 

@@ -416,11 +416,13 @@ about 12,000 / 16 = 750 flops, and one load takes about 7.5 us at 100 MHz.
 Floorplan
 ---------
 
-The estimate is about 23,000 um2 of cells and macros, of which the macros take
-12,640 um2 and the standard cells about 10,360 um2. At 47% utilization the
-core needs 23,000 / 0.47 = 48,900 um2, so the core is about 175 x 280 um
-(49,000 um2, aspect 1.6). The long edges face west and east. The utilization
-is judged after the first placement.
+The plan estimated about 23,000 um2 of cells and macros, of which the macros
+take 12,640 um2. The first synthesis gave 7,194 um2 of cells, which scan flops,
+taps, port buffers and repair took to 10,122 um2 in the first placement. The
+floorplan therefore sizes the core from the synthesized cell area times 1.40,
+so that utilization is 47% after placement: (7,211 x 1.40 + 12,640) / 0.47 =
+48,380 um2, a core of 173.8 x 278.4 um (aspect 1.60) inside a die of
+178.1 x 282.7 um. The long edges face west and east.
 
 .. list-table::
    :header-rows: 1
@@ -446,11 +448,16 @@ towards its channel. The collectors and quarter selects of each component are
 placed in its channel.
 
 Every macro has a keep-out of 1.08 um, and no row beside a macro is narrower
-than 14 um, so that every row gets its tap cells. The channels and the west
-strip are sized from their cell area at a placeable density of 65%, and each
-comes out near this minimum. The bank field then ends at about
-(14 + 1.08) + 4 x 16.72 + 2 x (14 + 2 x 1.08) = 114 um from the west edge of
-the core, and the east region is about 61 um wide.
+than 14 um, so that every row gets its tap cells. Macros that would abut (the
+back-to-back y and z columns, and the banks stacked in a column) stand 0.54 um
+apart, because their M4 pins break the spacing rule when they touch. The
+channels and the west strip are sized from their cell area at a placeable
+density of 65%, and each comes out at this minimum. The bank field then ends
+at (14 + 1.08) + 4 x 16.72 + 2 x (14 + 2 x 1.08) + 0.54 = 115.0 um from the
+west edge of the core, and the east region is 58.8 um wide. The columns stand
+on the south edge of the core and reach 211.2 um, which leaves a strip of
+67 um along the north edge for the AHB slave and for logic that the placer
+spreads there.
 
 The macros block M1 to M4, which leaves M6 as the only horizontal routing
 layer over a column. The quarter-selected read data, 12 reads x 2 lanes x 32
@@ -459,7 +466,8 @@ in the bands that the straps leave free. This is a first plan, and it is
 judged by the congestion map at global route.
 
 The pins on the west and east edges are on M4, and those on the north edge
-on M5, at a step of 0.192 um (four M4 tracks). The east edge is the fullest.
+on M5, at a step of 0.192 um (four M4 tracks). The east edge is the fullest,
+and its pins are closed up to 0.144 um (three tracks) to fit.
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -491,40 +499,29 @@ lanes and are placed between the two runs.
 Power grid
 ----------
 
-The grid has the standard-cell rails on M1 and pairs of VDD and VSS straps on
-M6 (horizontal) and M7 (vertical), joined by via stacks. The macros' supply
-pins on M4 are joined to the M6 straps above them. The M7 straps are the
-block's supply pins.
+The grid has the standard-cell rails on M1, pairs of VDD and VSS straps on M7
+(vertical) over the whole core, and pairs of straps on M6 (horizontal) over
+the ten SRAMs, joined by via stacks. The M7 straps are the block's supply
+pins. The M7 straps are 0.544 um wide and 0.544 um apart, with a pair every
+10.8 um. The M6 straps are 0.288 um wide, each laid on an SRAM supply stripe of
+its own net on M4, with a pair every 21.504 um (28 stripe pitches, the nearest
+to 21.6 um), and they join the stripes below and the M7 straps above.
+
+M6 straps stop at the SRAM columns because a strap over the standard-cell rows
+covers the rails of the other net, which can then reach M7 nowhere along their
+length. Narrow straps centred on their own rail failed the same way. Over the
+SRAMs there are no rails, and the straps there feed the macros' M4 stripes,
+which carry most of the current. M6 in the logic regions is left to signals,
+and the read data that cross the z and w columns find free bands between the
+pairs.
 
 The straps may take at most 25% of the tracks of each layer. M6 and M7 both
-have a track pitch of 0.064 um in the technology LEF. The two straps of a pair
-are 0.544 um wide and 0.544 um apart. A minimum-width wire (0.032 um) must keep
-the wide-metal spacing of 0.072 um from a strap, so a strap closes a window of
-0.544 + 2 x (0.072 + 0.016) = 0.72 um to track centres. That is 11 or 12
-tracks, depending on where the strap falls on the track grid, and 22 to 24
-tracks for a pair.
-
-.. list-table:: Strap track shares
-   :header-rows: 1
-
-   * - Layer
-     - Pair pitch
-     - Tracks per pitch
-     - Blocked
-     - Share
-   * - M7
-     - 10.8 um
-     - 10.8 / 0.064 = 168.75
-     - 22 to 24
-     - 13.0% to 14.2%
-   * - M6
-     - 21.6 um
-     - 21.6 / 0.064 = 337.5
-     - 22 to 24
-     - 6.5% to 7.1%
-
-Both shares are well under the 25% limit, and the read buses keep about 93%
-of the M6 tracks.
+have a track pitch of 0.064 um. A minimum-width wire must keep the wide-metal
+spacing of 0.072 um from a strap, so a 0.544 um strap closes a window of
+0.544 + 2 x (0.072 + 0.016) = 0.72 um, 11 or 12 tracks, and a pair 22 to 24
+tracks: 13.0% to 14.2% of the M7 tracks at a 10.8 um pitch. The strap check
+counts 12.5% of the M7 tracks, because the straps fall on the track grid, and
+1.3% of the M6 tracks, because the M6 straps cover only the SRAM columns.
 
 The static drop is at most 3% of the supply on each rail, measured from the
 M7 supply pins at the typical corner (0.7 V), which is 21 mV. The drop

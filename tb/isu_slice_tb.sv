@@ -306,6 +306,8 @@ module isu_slice_tb;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  bit   scoreboard_paused = 0;
   logic hresetn = 1'b0;
 
   // West edge
@@ -385,7 +387,7 @@ module isu_slice_tb;
     .hresp        (hresp),
     .hrdata       (hrdata),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (17'd0),
     .scan_out     (scan_out)
   );
@@ -599,12 +601,14 @@ module isu_slice_tb;
   always @(posedge clk) begin
     observed_t o;
     string message;
-    o = sample();
-    model.now = $realtime;
-    message = model.check(o);
-    if (message != "") fail($sformatf("east/west mismatch at edge %0d:%s", model.cycle + 1, message));
-    model.step(o);
-    drive_west(o);
+    if (!scoreboard_paused) begin
+      o = sample();
+      model.now = $realtime;
+      message = model.check(o);
+      if (message != "") fail($sformatf("east/west mismatch at edge %0d:%s", model.cycle + 1, message));
+      model.step(o);
+      drive_west(o);
+    end
   end
 
   function automatic void push_bundle(int wave, logic [447:0] data, int gap = 0, longint at_cycle = 0,
@@ -1988,6 +1992,24 @@ module isu_slice_tb;
       background_traffic(60);
     join
     wait_quiet();
+
+    // Last, since the model knows no test mode: rst_n acts on the core at once
+    phase("core_reset: test_mode passes rst_n straight to the core");
+    scoreboard_paused = 1;
+    @(negedge clk);
+    test_mode = 1'b1;
+    if (fetch_ready !== 1'b1 || const_ready !== 1'b1) fail("test_mode: fetch_ready or const_ready low before the reset");
+    rst_n = 1'b0;
+    #(clk_period * 0.25);
+    if (fetch_ready !== 1'b0 || const_ready !== 1'b0 || bundle_ready !== 1'b0)
+      fail("test_mode: a ready output stayed high while rst_n was low");
+    repeat (4) @(negedge clk);
+    if (fetch_ready !== 1'b0 || const_ready !== 1'b0 || alu_valid !== 1'b0)
+      fail("test_mode: the core left reset while rst_n was low");
+    rst_n = 1'b1;
+    #(clk_period * 0.25);
+    if (fetch_ready !== 1'b1 || const_ready !== 1'b1)
+      fail("test_mode: fetch_ready or const_ready not high at once after rst_n rose");
   endtask
 
   task automatic test_fabric_reset();
