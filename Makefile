@@ -35,11 +35,12 @@ early: $(RESULTS_DIR)/4_place.def
 # Every level from RTL to GDS, then sign-off and the own target checks
 signoff: final
 	@mkdir -p $(BUILD_DIR)/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD_DIR)/signoff/isu_slice.log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff/isu_slice.log; \
 	  status=$${PIPESTATUS[0]}; $(MAKE) own-checks; own=$$?; \
 	  tail -1 $(BUILD_DIR)/signoff/isu_slice.log; exit $$(( status || own ))
 
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 # The targets that sign-off does not measure
 own-checks: check-floorplan check-straps check-gds-layers check-scan check-vt check-clock check-xprop

@@ -72,8 +72,8 @@ set CORE_ASPECT_RATIO 1.6
 setting CORE_CELL_AREA 0
 # Scale the synthesized cell area to what placement holds, so that the core
 # meets its utilization after placement: scan flops, taps, port buffers and
-# repair took the netlist's 7,194 um2 to 10,122 um2 in the first placement.
-set PLACED_AREA_FACTOR 1.40
+# repair took the netlist's 7,211 um2 to 11,316 um2 in run 6's placement.
+set PLACED_AREA_FACTOR 1.57
 set CORE_MARGIN 2.16
 
 # Floorplan: macros
