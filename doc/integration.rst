@@ -10,7 +10,7 @@ specification.
 Outline and pins
 ----------------
 
-The block is a rectangle of about 175 x 280 um, with its long edges west and
+The block is a rectangle of 182.9 x 290.5 um (core 178.6 x 286.2 um), with its long edges west and
 east. It uses the metal layers M1 to M7 and has no shape above M7. The signal
 pins on the west and east edges are on M4, and those on the north edge on M5.
 The LEF view gives the exact outline and the position of every pin.
@@ -108,7 +108,7 @@ Supply
 
 The supply pins are the VDD and VSS straps on M7. They run north to south in
 pairs of 0.544 um straps at a pitch of 10.8 um. The block also has strap pairs
-on M6 at 21.6 um, which are internal.
+on M6 over its SRAM columns, which are internal.
 
 The top level must contact every M7 strap along its whole length. The block's
 drop figure assumes this contact, and sign-off feeds the straps the same way.

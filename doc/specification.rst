@@ -417,12 +417,12 @@ Floorplan
 ---------
 
 The plan estimated about 23,000 um2 of cells and macros, of which the macros
-take 12,640 um2. The first synthesis gave 7,194 um2 of cells, which scan flops,
-taps, port buffers and repair took to 10,122 um2 in the first placement. The
-floorplan therefore sizes the core from the synthesized cell area times 1.40,
-so that utilization is 47% after placement: (7,211 x 1.40 + 12,640) / 0.47 =
-48,380 um2, a core of 173.8 x 278.4 um (aspect 1.60) inside a die of
-178.1 x 282.7 um. The long edges face west and east.
+take 12,640 um2. Synthesis gives 7,211 um2 of cells, which scan flops, taps,
+port buffers and repair take to about 11,300 um2 in placement. The floorplan
+therefore sizes the core from the synthesized cell area times 1.57, so that
+utilization is 47% after placement: (7,211 x 1.57 + 12,640) / 0.47 =
+50,980 um2, a core of 178.6 x 286.2 um (aspect 1.60) inside a die of
+182.9 x 290.5 um. The long edges face west and east.
 
 .. list-table::
    :header-rows: 1
@@ -454,9 +454,9 @@ apart, because their M4 pins break the spacing rule when they touch. The
 channels and the west strip are sized from their cell area at a placeable
 density of 65%, and each comes out at this minimum. The bank field then ends
 at (14 + 1.08) + 4 x 16.72 + 2 x (14 + 2 x 1.08) + 0.54 = 115.0 um from the
-west edge of the core, and the east region is 58.8 um wide. The columns stand
+west edge of the core, and the east region is 63.6 um wide. The columns stand
 on the south edge of the core and reach 211.2 um, which leaves a strip of
-67 um along the north edge for the AHB slave and for logic that the placer
+75 um along the north edge for the AHB slave and for logic that the placer
 spreads there.
 
 The macros block M1 to M4, which leaves M6 as the only horizontal routing
@@ -479,15 +479,15 @@ and its pins are closed up to 0.144 um (three tracks) to fit.
    * - West
      - 859
      - 165 um
-     - 280 um
+     - 286 um
    * - East
      - 1,367
      - 262 um
-     - 280 um
+     - 286 um
    * - North
      - 126
      - 24 um
-     - 175 um
+     - 179 um
 
 On the east edge, ``alu_operand``, ``alu_opcode`` and ``res_data`` follow
 the ALU's lane and slot order, so that each lane forms one run. Lane 0 is in
