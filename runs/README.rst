@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design, at 8 threads. Setup is
+Each row is one run of the flow on the full design, at 8 to 10 threads. Run 6
+was stopped at placement, because it placed at 49.4% and the core was sized
+again for run 7. Setup is
 the worst slack at SS (0.63 V, 100 C) in functional mode, hold the worst at FF,
 both from the flow's own timing at the stage reached unless the row says
 sign-off. Area is the standard-cell area (no macros, taps or fill).
@@ -45,11 +47,44 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
    * - 3
      - 3395f7d
      - detailed route
-     - -71.7 (global route)
+     - -71.7 (global route); +184 (sign-off)
      - -544
-     - -3.3
+     - -3.3; -5.4 (sign-off, FF)
      - 0
      - 1
      - 75,878
      - 11,222
      - ``r03_sized_core.rst``
+   * - 4
+     - dc23689
+     - routed repair, GDS
+     - +41.8 (routed); +180 (sign-off)
+     - 0
+     - +5.1; +1.8 (sign-off, FF); -23 (sign-off, shift removal)
+     - 0
+     - 1
+     - 89,903
+     - 12,432
+     - ``r04_routed_repair.rst``
+   * - 5
+     - aa6e64a
+     - mutation run only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r05_mutants.rst``
+   * - 7
+     - 8df1ab0
+     - routed repair, GDS
+     - +15.1 (routed)
+     - 0
+     - +7.9
+     - 0
+     - 13 before the routed repair
+     - 92,882
+     - 12,768
+     - ``r07_final_pass.rst``
