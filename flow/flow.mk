@@ -23,7 +23,7 @@ KLAYOUT ?= klayout
 TIME_CMD ?= /usr/bin/time -f '%e s wall, %U s user, %M kB peak'
 export TECH_DIR RESULTS_DIR REPORTS_DIR SYNTH_NETLIST SDC_FILE CORE_CELL_AREA PYTHON
 
-.PHONY: readme-picture route-repair check-place tech floorplan pdn scan stitch place cts route final check-scan check-scan-selftest place-picture check-floorplan check-straps check-gds-layers check-selftest FORCE
+.PHONY: handoff readme-picture route-repair check-place tech floorplan pdn scan stitch place cts route final check-scan check-scan-selftest place-picture check-floorplan check-straps check-gds-layers check-selftest FORCE
 
 # Content stamps
 # A stamp is rewritten only when the sum of its file changes, so that a stage
@@ -176,3 +176,16 @@ check-place: $(RESULTS_DIR)/4_place.odb
 # Commit the small routing picture with the figures it goes with
 readme-picture: $(REPORTS_DIR)/6_final.png
 	convert $(REPORTS_DIR)/6_final_small.png -resize 420x -colors 64 $(FLOW_ROOT)/doc/isu_slice_layout.png
+
+# Hand-off views: GDS, abstract LEF, netlist, SDC, and SPEF and Liberty for
+# each corner, each corner in a session of its own so that a view carries that
+# corner's delays alone
+HANDOFF_DIR := $(RESULTS_DIR)/handoff
+HANDOFF_CORNERS := SS TT FF
+$(HANDOFF_DIR)/isu_slice_%.lib: $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/6_final.odb $(FLOW_ROOT)/flow/handoff.tcl,$(call stamp,$(file)))
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	HANDOFF_CORNER=$* $(call PNR_LOGGED,$(LOG_DIR)/handoff_$*.log,$(FLOW_ROOT)/flow/handoff.tcl)
+
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/isu_slice_$(corner).lib) $(FINAL_GDS)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/isu_slice.gds
+	@ls -l $(HANDOFF_DIR)
