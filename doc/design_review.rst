@@ -148,3 +148,24 @@ the specification, section "Verification".
        bundle then presented. A bundle first presented in the cycle that ends
        at an accepting edge waits a frame.
      - sign-off port budgets, and ``+test=ready``
+   * - R13
+     - M6 strap pairs over the standard-cell rows cut the rails of the other
+       net off from M7, so the planned grid could not be built.
+     - A 0.544 um VDD strap on M6 covers the VSS rails beside its own, and
+       their via stacks to M7 have nowhere to land along the whole row
+       (PDN-0179); 0.288 um straps centred on their own rail failed the same
+       way.
+     - serious
+     - M6 strap pairs stand only over the SRAM columns, where there are no
+       rails and the straps feed the macros' M4 stripes; M7 pairs cover the
+       whole core. M6 in the logic regions is left to signals.
+     - ``check_power_grid`` in the grid stage, sign-off grid and drop checks,
+       ``make check-straps``
+   * - R14
+     - Abutting SRAMs broke the M4 spacing rule between their pins.
+     - Columns y and z stood 0.02 um apart and the stacked banks touched; the
+       router left 11 M4 spacing faults there.
+     - moderate
+     - Abutting macros stand 0.54 um apart, and the bank field ends at
+       115.0 um in place of about 114 um.
+     - detailed routing of runs 3 and later, sign-off routing check
