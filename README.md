@@ -38,8 +38,8 @@ and router vias), the clock skew of the project's own check (53.1 ps against
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, functional, OCV 5% | slack >= 0 | +15.1 ps by the flow's extraction; sign-off in `runs/r07_final_pass.rst` | run 7 |
-| Hold at SS and FF | slack >= 0 | +7.9 ps at FF by the flow's extraction | run 7 |
+| Setup at SS, functional, OCV 5% | slack >= 0 | +38.8 ps (shift mode +8.81 ns) | sign-off, run 7 |
+| Hold at SS and FF | slack >= 0 | +29.6 ps at SS, +7.4 ps at FF (shift +550 ps at SS) | sign-off, run 7 |
 | Bundle-in to first operands-out | fixed, at most 9 cycles | 6 cycles in every run, spread 0 | sign-off bench |
 | Throughput | 30 operands per cycle | 30.00 | sign-off bench, workload run |
 | Registered result to operand register | one cycle | one cycle (PV two frames later) | `+test=forward` |
