@@ -79,3 +79,5 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # Core reset: test_mode passes rst_n straight to the core's synchronous resets.
 set_input_delay {*}$core_outside -max 400 [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+# Let rst_n reach the fabric side's view of the core reset: it already uses 400 ps of its clk cycle outside, and the fabric side only synchronizes it.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk]
