@@ -31,8 +31,11 @@ layer checks of CI, and the project's own checks of SLVT share, strap share,
 layers above M7, scan shift and unknown control outputs.
 
 Open: DRC (70 markers in three rules that stock blocks do not break, from grid
-and router vias), the clock skew of the project's own check (53.1 ps against
-50 ps), and the sign-off items listed in `signoff/pending` with their figures.
+and router vias), the static drop on VDD (3.49% against 3%, on short rail
+pieces beside one SRAM column), one shift-mode path from rst_n that the
+constraints now bound but sign-off has not timed again, the clock skew of the
+project's own check (53.1 ps against 50 ps), and whatever else
+`signoff/pending` lists with its figure.
 
 ## Targets and results
 
@@ -46,7 +49,7 @@ and router vias), the clock skew of the project's own check (53.1 ps against
 | SLVT share of cells | at most 25% | 6.3% | `make check-vt`, run 7 |
 | Utilization after placement | 47% | 47.4% | run 7 placement report |
 | Aspect ratio, long edges west and east | about 1.6:1 | 1.60 (core 178.6 x 286.2 um) | floorplan report |
-| Static IR drop per rail | at most 3% | see `runs/r07_final_pass.rst` | sign-off |
+| Static IR drop per rail | at most 3% | VDD 3.49% at worst, 0.07% on average, at 90.8 mW (estimate: typical-only SRAM views) | sign-off, run 7 |
 | Strap share of M6 tracks | at most 25% | 1.1% | `make check-straps`, run 7 |
 | Strap share of M7 tracks | at most 25% | 12.9% | `make check-straps`, run 7 |
 | Shapes above M7 in the GDS | none | none | `make check-gds-layers`, run 7 |
