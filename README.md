@@ -24,6 +24,14 @@ at commit 8df1ab0 (RTL as frozen at aa6e64a), and from the whole sign-off run
 on it with `signoff` 1.6d. Every open item stands in `signoff/pending` with
 its figure, and `runs/` records each run that decided something.
 
+The whole sign-off run on run 7 had reported these checks when this README was
+written: lock, design, size, structure, bench, coverage, equiv, mutants,
+crossings, rtl, placement, gatesim, lvs, drc, power, electrical, parasitics,
+slack, corners and grid, with the drop on VDD from its log. The checks
+routing, macros, clocks, sdc, constrained, exceptions, goals, faults, levels
+and record had not reported yet; sdc, constrained and exceptions pass in the
+early run on the placed design of run 7.
+
 Closed: the testbench (12 runs), coverage, mutants, gate-level simulation,
 equivalence of the final netlist with the synthesized one and with the RTL,
 netlist structure, clock-domain crossings, placement, LVS, the port and
