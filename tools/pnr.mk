@@ -9,3 +9,11 @@ PNR_LOGGED = $(PNR) -log $(1) $(2)
 
 # Hooks that use the router's own commands
 export PNR_HOOKS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/pnr_hooks.tcl
+
+# Fail early when one of the team's tools is missing
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$tool >/dev/null || { echo "tools-present: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools-present: synthesis, router, simulator and equivalence checker found"
