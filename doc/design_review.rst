@@ -152,9 +152,8 @@ the specification, section "Verification".
      - M6 strap pairs over the standard-cell rows cut the rails of the other
        net off from M7, so the planned grid could not be built.
      - A 0.544 um VDD strap on M6 covers the VSS rails beside its own, and
-       their via stacks to M7 have nowhere to land along the whole row
-       (PDN-0179); 0.288 um straps centred on their own rail failed the same
-       way.
+       their via stacks to M7 have nowhere to land along the whole row;
+       0.288 um straps centred on their own rail failed the same way.
      - serious
      - M6 strap pairs stand only over the SRAM columns, where there are no
        rails and the straps feed the macros' M4 stripes; M7 pairs cover the

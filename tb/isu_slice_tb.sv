@@ -1215,7 +1215,7 @@ module isu_slice_tb;
                      what, entry.cycle, entry.wave, target, wave));
   endtask
 
-  // Scenario helpers
+  // Scenario tasks
 
   function automatic int pick_wave(int first = 0, int count = 4);
     int wave;
