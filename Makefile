@@ -33,7 +33,7 @@ early: $(RESULTS_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD_DIR)/signoff/early
 
 # Every level from RTL to GDS, then sign-off and the own target checks
-signoff: final
+signoff: final sources
 	@mkdir -p $(BUILD_DIR)/signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff/isu_slice.log; \
 	  status=$${PIPESTATUS[0]}; $(MAKE) own-checks; own=$$?; \

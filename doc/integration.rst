@@ -106,14 +106,15 @@ outputs serve both lanes and sit between the two halves.
 Supply
 ------
 
-The supply pins are the VDD and VSS straps on M7. They run north to south in
-pairs of 0.544 um straps at a pitch of 10.8 um. The block also has strap pairs
-on M6 over its SRAM columns, which are internal.
-
-The top level must contact every M7 strap along its whole length. The block's
-drop figure assumes this contact, and sign-off feeds the straps the same way.
-A feed at the strap ends alone cannot meet 3% within the limit of 25% of the
-M7 tracks (design review, finding R9), so that arrangement is not supported.
+The supply pins are the ends of the VDD and VSS straps at the die edge. The
+M7 straps run north to south in pairs of 0.544 um straps every 6.08 um and end
+at the north and south edges. The M6 straps run west to east in pairs of
+0.288 um straps every 4.32 um and end at the west and east edges, each with
+a pin 1 um long. You join the block there: abut your own M7 straps to the
+block's at the north and south edges, and your M6 straps to the block's at
+the west and east edges. No layer lies above M7, so the top level cannot
+reach the straps along their length, and the block's drop figure is measured
+with feed points at these strap ends only.
 
 The limit of 3% per rail applies to the whole path from the chip supply to a
 cell, and the drops of the two levels add. It is shared between the levels as
@@ -126,14 +127,14 @@ follows.
      - Path
      - Share of the 3% limit
    * - Block
-     - From the M7 straps to every cell and macro
+     - From the strap ends at the block edge to every cell and macro
      - The block's own measured drop, with a target of at most 3%
    * - Top
-     - From the chip supply to the M7 straps of the block
+     - From the chip supply to the strap ends at the block edge
      - 3% less the block's measured drop
 
-The block's measured figure is recorded in the README once the sign-off drop
-check has run on the routed block. The analysis counts 4 mW for each of the
+The block's measured figure is recorded in the README. As long as it exceeds
+3%, no share is left for the top level, and the block misses this target. The analysis counts 4 mW for each of the
 eight 256x128 macros and 2.5 mW for each of the two 256x64 macros, beside the
 cell power of the workload run.
 

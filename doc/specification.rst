@@ -499,46 +499,55 @@ lanes and are placed between the two runs.
 Power grid
 ----------
 
-The grid has the standard-cell rails on M1, pairs of VDD and VSS straps on M7
-(vertical) over the whole core, and pairs of straps on M6 (horizontal) over
-the ten SRAMs, joined by via stacks. The M7 straps are the block's supply
-pins. The M7 straps are 0.544 um wide and 0.544 um apart, with a pair every
-10.8 um. The M6 straps are 0.288 um wide, each laid on an SRAM supply stripe of
-its own net on M4, with a pair every 21.504 um (28 stripe pitches, the nearest
-to 21.6 um), and they join the stripes below and the M7 straps above.
+The product has no layer above M7, so the top level can join the block's
+grid only at the block's edges: the vertical M7 straps where they end at the
+north and south edges, and the horizontal M6 straps where they end at the
+west and east edges. Both layers therefore run from edge to edge and form
+one mesh, and the standard-cell rails on M1 join it through via stacks under
+the M7 straps.
 
-M6 straps stop at the SRAM columns because a strap over the standard-cell rows
-covers the rails of the other net, which can then reach M7 nowhere along their
-length. Narrow straps centred on their own rail failed the same way. Over the
-SRAMs there are no rails, and the straps there feed the macros' M4 stripes,
-which carry most of the current. M6 in the logic regions is left to signals,
-and the read data that cross the z and w columns find free bands between the
-pairs.
+On M7, pairs of VDD and VSS straps 0.544 um wide and 0.544 um apart repeat
+every 6.08 um over the whole die. On M6, pairs of 0.288 um straps repeat
+every 4.32 um over the standard-cell rows, from the die edge to the first
+SRAM, between the SRAM columns and on to the other edge. Each row strap is
+centred on a rail of its own net, which keeps the other net's via stacks on
+the neighbouring rails 0.099 um from it, more than the 0.072 um that M6
+needs. A wider strap, or one between two rails, would cover the other net's
+rails and cut them off from M7. Over the SRAMs the M6 pairs lie on the
+macros' M4 supply stripes of their own net, every sixth stripe pair (4.608
+um), and join them with short vias of four cuts. A macro strap may reach
+into the SRAM's 1.08 um halo to meet an M7 strap, so the row straps stop
+1.6 um short of each SRAM. The row straps are laid by the
+grid script, because the grid generator finds no room for the other net's
+stacks beside an M6 strap, and every row strap joins each M7 strap of its
+net that it crosses. The M6 and M7 strap ends at the die edge are the
+block's supply pins.
 
 The straps may take at most 25% of the tracks of each layer. M6 and M7 both
 have a track pitch of 0.064 um. A minimum-width wire must keep the wide-metal
 spacing of 0.072 um from a strap, so a 0.544 um strap closes a window of
-0.544 + 2 x (0.072 + 0.016) = 0.72 um, 11 or 12 tracks, and a pair 22 to 24
-tracks: 13.0% to 14.2% of the M7 tracks at a 10.8 um pitch. The strap check
-counts 12.5% of the M7 tracks, because the straps fall on the track grid, and
-1.3% of the M6 tracks, because the M6 straps cover only the SRAM columns.
+0.544 + 2 x (0.072 + 0.016) = 0.72 um, about 11 tracks, and a 0.288 um strap
+one of 0.464 um, about 7 tracks. The strap check counts 22.7% of the M7
+tracks and 19.4% of the M6 tracks.
 
-The static drop is at most 3% of the supply on each rail, measured from the
-M7 supply pins at the typical corner (0.7 V), which is 21 mV. The drop
-analysis adds 4 mW for each ``fakeram_256x128`` and 2.5 mW for each
-``fakeram_256x64`` to the cell power of the workload run. The macros thus draw
-8 x 4 + 2 x 2.5 = 37 mW, or 53 mA at 0.7 V.
+The static drop is at most 3% of the supply on each rail at the typical
+corner (0.7 V), which is 21 mV. The drop analysis feeds each net only at the
+strap ends on the die edge, and adds 4 mW for each ``fakeram_256x128`` and
+2.5 mW for each ``fakeram_256x64`` to the cell power of the workload run.
+The macros thus draw 8 x 4 + 2 x 2.5 = 37 mW, or 53 mA at 0.7 V, of a total
+of about 130 mA.
 
-This figure assumes that the top level contacts every M7 strap along its
-length. A feed at the strap ends alone cannot meet 3% within the 25% track
-limit. With 16 VDD straps over a 276 um column, each strap carries about
-3.3 mA of the SRAM current, and at the M7 resistance of about 0.4 ohm per
-square a 0.544 um strap has about 200 ohm. Fed at both ends with a uniform
-load, it drops I x R / 8 = 84 mV, or 12%. Meeting 3% this way would need
-about four times the metal, about 48% of the M7 tracks. That arrangement is
-therefore not offered. The integration notes state the contact along the
-straps as a requirement on the top level, together with the share of the drop
-limit between the levels.
+The target cannot be met with an edge feed within the track limit. Treat
+the mesh as a sheet with a conductance of f / R on each layer, where f is the
+share of the layer's width that one net's straps take and R is about
+0.4 ohm per square on M6 and M7. A rectangle of 183 x 291 um fed on all
+four edges and loaded evenly with 130 mA drops most at its centre. With
+f = 0.067 on M6 and 0.089 on M7, as built, the centre drops about 45 mV
+(6.5%) before the rails and vias add their part. Reaching 21 mV needs
+f = 0.156 on both layers, which closes about 41% of the M7 tracks and 50%
+of the M6 tracks. The grid is therefore sized close to the track limit, and
+the drop stays above the target. The measured figure is kept in ``runs/``
+and in the README.
 
 Technology set-up and flow
 --------------------------
@@ -667,5 +676,5 @@ Risks
 * The fakeram pins need about 50 ps of hold at every corner. An early tap of
   the SRAM clock, where setup allows, costs less than the five hold buffers
   that each of the 1,252 SRAM inputs would otherwise need.
-* The drop figure depends on the top level contacting every M7 strap along
-  its length.
+* The drop exceeds its target, because the top level can feed the grid only
+  at the block's edges and the track limit bounds the straps.

@@ -23,7 +23,7 @@ KLAYOUT ?= klayout
 TIME_CMD ?= /usr/bin/time -f '%e s wall, %U s user, %M kB peak'
 export TECH_DIR RESULTS_DIR REPORTS_DIR SYNTH_NETLIST SDC_FILE CORE_CELL_AREA PYTHON
 
-.PHONY: handoff readme-picture route-repair check-place tech floorplan pdn scan stitch place cts route final check-scan check-scan-selftest place-picture check-floorplan check-straps check-gds-layers check-selftest FORCE
+.PHONY: sources handoff readme-picture route-repair check-place tech floorplan pdn scan stitch place cts route final check-scan check-scan-selftest place-picture check-floorplan check-straps check-gds-layers check-selftest FORCE
 
 # Content stamps
 # A stamp is rewritten only when the sum of its file changes, so that a stage
@@ -133,6 +133,10 @@ place-picture: $(REPORTS_DIR)/4_place.png
 check-floorplan: $(RESULTS_DIR)/4_place.def
 	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $< --tech-dir $(TECH_DIR) \
 	  --settings $(FLOW_ROOT)/flow/settings.tcl
+
+# Rewrite the sign-off feed points from the grid
+sources: $(RESULTS_DIR)/3_pdn.def
+	$(PYTHON) $(FLOW_ROOT)/flow/write_sources.py --def $< --out $(FLOW_ROOT)/signoff/isu_slice.sources.toml
 
 check-straps: $(RESULTS_DIR)/3_pdn.def
 	$(PYTHON) $(FLOW_ROOT)/scripts/check_straps.py --def $< --lef $(TECH_DIR)/asap7_tech_7m.lef

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 load_stage $RESULTS_DIR/2_floorplan.odb
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Cut rows around the macros and place taps
@@ -16,11 +17,11 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Define the core grid
+# Define the core grid: rails and M7 straps from edge to edge
 define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $PDN_RAIL_WIDTH -followpins
 add_pdn_stripe -grid core -layer M7 -width $PDN_M7_WIDTH -spacing $PDN_M7_SPACING \
-  -pitch $PDN_M7_PITCH -offset $PDN_M7_OFFSET -snap_to_grid
+  -pitch $PDN_M7_PITCH -offset $PDN_M7_OFFSET -snap_to_grid -extend_to_boundary
 # A pitch on the cuts keeps the V6 cuts 45 nm apart, as the deck needs.
 add_pdn_connect -grid core -layers {M1 M7} -min_width_layers {M2 M3 M4 M5 M6} -cut_pitch $PDN_CUT_PITCH
 
@@ -39,8 +40,9 @@ proc lowest_pin_centre {master net} {
 }
 
 # Lay M6 strap pairs over each SRAM and join them to its pins and the M7 straps
-# Each strap lies on a bank supply stripe of its own net, so the pitch is kept
-# to a whole number of stripe pitches.
+# Each strap lies on a bank supply stripe of its own net, so the pitch is a
+# whole number of stripe pitches. The wide-cut via rules leave the end cuts
+# of a long via without M5 enclosure, so short vias of four cuts are used.
 foreach master_name $MACRO_MASTERS {
   set master [[ord::get_db] findMaster $master_name]
   set patterns {}
@@ -58,22 +60,173 @@ foreach master_name $MACRO_MASTERS {
   if {$vss_centre < $vdd_centre} {
     set vss_centre [expr {$vss_centre + $stripe_pitch}]
   }
-  set pitch [expr {$stripe_pitch * round($PDN_M6_PITCH / $stripe_pitch)}]
-  set offset [expr {$vdd_centre + $stripe_pitch * round(($PDN_M6_START - $vdd_centre) / $stripe_pitch)}]
+  set pitch [expr {$stripe_pitch * $PDN_M6_MACRO_STRIPES}]
   set spacing [expr {$vss_centre - $vdd_centre - $PDN_M6_WIDTH}]
-  puts [format "%s: %d instances, M6 pairs at %.3f um pitch from %.3f um" $master_name [llength $patterns] $pitch $offset]
+  puts [format "%s: %d instances, M6 pairs at %.3f um pitch from %.3f um" $master_name [llength $patterns] $pitch $vdd_centre]
 
   define_pdn_grid -name $master_name -macro -instances $patterns -voltage_domains CORE \
     -halo "$MACRO_HALO $MACRO_HALO $MACRO_HALO $MACRO_HALO" -starts_with POWER
   add_pdn_stripe -grid $master_name -layer M6 -width $PDN_M6_WIDTH -spacing $spacing \
-    -pitch $pitch -offset $offset
-  add_pdn_connect -grid $master_name -layers {M4 M6}
-  add_pdn_connect -grid $master_name -layers {M4 M7} -cut_pitch $PDN_CUT_PITCH
+    -pitch $pitch -offset $vdd_centre
+  add_pdn_connect -grid $master_name -layers {M4 M6} -cut_pitch $PDN_CUT_PITCH -max_columns 4 \
+    -dont_use_vias {.*widePWR.*}
   add_pdn_connect -grid $master_name -layers {M6 M7} -cut_pitch $PDN_CUT_PITCH
 }
 
 pdngen -failed_via_report $REPORTS_DIR/3_pdn_failed_vias.rpt
+
+# Row straps on M6
+#
+# Each strap is centred on a rail of its own net and runs from the die edge
+# to the first SRAM, between the SRAM columns, and on to the other edge.
+
+# Find the lowest VDD rail
+set m1 [$tech findLayer M1]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+set first_vdd_rail {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [$box getTechLayer] eq $m1} {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$first_vdd_rail eq "" || $centre < $first_vdd_rail} {
+        set first_vdd_rail $centre
+      }
+    }
+  }
+}
+set strap_width [expr {round($PDN_M6_WIDTH * $dbu)}]
+set half_width [expr {$strap_width / 2}]
+set strap_pitch [expr {round($PDN_M6_PITCH * $dbu)}]
+set start_y(VDD) [expr {$first_vdd_rail + round(($PDN_M6_FIRST_VDD * $dbu - $first_vdd_rail) / ($PDN_M6_PITCH * $dbu)) * $strap_pitch}]
+set start_y(VSS) [expr {$start_y(VDD) + round($PDN_M6_VSS_OFFSET * $dbu)}]
+
+# Make the M6 to M7 via, three rows of cuts so that the middle row falls on
+# the cuts of the rail's own stack
+set row_via [odb::dbVia_create $block row_via6_7]
+set params [$row_via getViaParams]
+$params setBottomLayer $m6
+$params setCutLayer [$tech findLayer V6]
+$params setTopLayer $m7
+$params setXCutSize 32
+$params setYCutSize 32
+$params setXCutSpacing 46
+$params setYCutSpacing 46
+$params setNumCutRows 3
+$params setNumCutCols 7
+$params setXBottomEnclosure 22
+$params setYBottomEnclosure 50
+$params setXTopEnclosure 22
+$params setYTopEnclosure 50
+$row_via setViaGenerateRule [$tech findViaGenerateRule M7_M6]
+$row_via setViaParams $params
+
+# Collect the SRAM outlines with their clearance
+set clearance [expr {round($PDN_M6_MACRO_CLEARANCE * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+      [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+  }
+}
+
+# Collect the M7 straps of each net
+foreach net_name {VDD VSS} {
+  set m7_straps($net_name) {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m7 && [$box getDY] > [$box getDX]} {
+        lappend m7_straps($net_name) [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+# Lay the straps, their vias and their edge pins
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set pin_length [expr {round(1.0 * $dbu)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  set bterm [lindex [$net getBTerms] 0]
+  set pieces 0
+  set vias 0
+  for {set y $start_y($net_name)} {$y + $half_width < [$core yMax]} {incr y $strap_pitch} {
+    set low [expr {$y - $half_width}]
+    set high [expr {$y + $half_width}]
+    set blocked {}
+    foreach box $macro_boxes {
+      lassign $box x1 y1 x2 y2
+      if {$high > $y1 && $low < $y2} {
+        lappend blocked [list $x1 $x2]
+      }
+    }
+    set free {}
+    set x [$die xMin]
+    foreach span [lsort -integer -index 0 $blocked] {
+      lassign $span x1 x2
+      if {$x1 > $x} {
+        lappend free [list $x $x1]
+      }
+      set x [expr {max($x, $x2)}]
+    }
+    if {$x < [$die xMax]} {
+      lappend free [list $x [$die xMax]]
+    }
+    foreach span $free {
+      lassign $span x1 x2
+      odb::dbSBox_create $swire $m6 $x1 $low $x2 $high STRIPE
+      incr pieces
+      foreach strap $m7_straps($net_name) {
+        lassign $strap sx1 sx2
+        if {$sx1 >= $x1 && $sx2 <= $x2} {
+          odb::dbSBox_create $swire $row_via [expr {($sx1 + $sx2) / 2}] $y STRIPE
+          incr vias
+        }
+      }
+      foreach edge [list [$die xMin] [$die xMax]] {
+        if {$edge == $x1 || $edge == $x2} {
+          set pin [odb::dbBPin_create $bterm]
+          set pin_x1 [expr {$edge == $x1 ? $x1 : $x2 - $pin_length}]
+          odb::dbBox_create $pin $m6 $pin_x1 $low [expr {$pin_x1 + $pin_length}] $high
+          $pin setPlacementStatus FIRM
+        }
+      }
+    }
+  }
+  puts "$net_name: $pieces M6 row straps, $vias vias to M7"
+}
 global_connect
+
+# Keep the router's V1 cuts off the rails' via stacks
+#
+# The deck wants 30 nm between the corners of two V1 cuts without an M2 end
+# cap, which the technology LEF does not give the router. A V1 blockage 12 nm
+# around each stack's cuts, plus the 18 nm cut spacing that the router keeps
+# from it, gives the 30 nm.
+set v1 [$tech findLayer V1]
+set margin [expr {round(0.012 * $dbu)}]
+set blockages 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [$via getBottomLayer] ne $m1} {
+        continue
+      }
+      odb::dbObstruction_create $block $v1 [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+      incr blockages
+    }
+  }
+}
+puts "V1 blockages around $blockages rail stacks"
 
 # Check that every supply pin reaches the straps
 check_power_grid -net VDD

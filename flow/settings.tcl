@@ -108,24 +108,29 @@ set PIN_STEP_SIDE 0.192
 set PIN_STEP_TOP 0.192
 
 # Power grid
-# M6 carries no straps over the rows, because a strap wide enough to matter
-# covers rails of both nets and blocks the other net's M1 to M7 stacks, and
-# one centred on a rail of its own net leaves that rail with no via to M7.
-# M6 strap pairs lie instead over the SRAMs, each strap on a bank supply
-# stripe of its own net, joining the stripes to the M7 straps and leaving
-# bands of M6 between the pairs free for the read bits.
-# On M7, pairs of 0.544 um straps at 10.8 um take about 12% of the tracks.
+# The top level can join the block only at its edges, since no layer lies
+# above M7: the M7 straps at the north and south edges and the M6 straps at
+# the west and east edges. Both layers therefore run edge to edge and are
+# sized close to the 25% track limit.
+# The row straps on M6 are laid by the grid script and not by the grid
+# generator, which finds no room for the other net's M1 to M7 stacks beside
+# them. Each is centred on a rail of its own net, so that those stacks keep
+# 0.099 um from it.
+# Over the SRAMs the M6 pairs lie on bank supply stripes of their own net.
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAP_DISTANCE 25
 set PDN_RAIL_WIDTH 0.018
-set PDN_M6_WIDTH 0.288
-set PDN_M6_PITCH 21.6
-set PDN_M6_START 10.8
 set PDN_M7_WIDTH 0.544
 set PDN_M7_SPACING 0.544
-set PDN_M7_PITCH 10.8
+set PDN_M7_PITCH 6.08
 set PDN_M7_OFFSET 2.16
 set PDN_CUT_PITCH 0.078
+set PDN_M6_WIDTH 0.288
+set PDN_M6_PITCH 4.32
+set PDN_M6_FIRST_VDD 2.43
+set PDN_M6_VSS_OFFSET 2.43
+set PDN_M6_MACRO_STRIPES 6
+set PDN_M6_MACRO_CLEARANCE 1.6
 
 # Scan
 # Every DFFHQN flop becomes the SDFH of its size, which also has only QN, so

@@ -1,6 +1,6 @@
 # isu_slice sign-off configuration
 
-include = "signoff/isu_slice.limits.toml"
+include = ["signoff/isu_slice.limits.toml", "signoff/isu_slice.sources.toml"]
 design = "design.json"
 patience = 3
 
