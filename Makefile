@@ -8,21 +8,26 @@ include tools/synth.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/xcheck.mk
+include tools/crossing.mk
 include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/isu_slice.toml
 
-.PHONY: help ci ci-signoff ci-flow early signoff own-checks
+.PHONY: help ci ci-signoff ci-crossing ci-flow early signoff own-checks
 
 help:
 	@echo "make bench       testbench runs on the RTL"
 	@echo "make synth       synthesis to build/isu_slice/1_synth.v"
 	@echo "make place       floorplan, grid, scan and placement"
+	@echo "make crossing-sim       crossing test of the AHB slave against resets, three seeds"
+	@echo "make crossing-selftest  the same test with 3 ns resets, which must fail"
 	@echo "make ci          the checks that run on every landing"
 	@echo "make signoff     every level from RTL to GDS, then sign-off and the own target checks"
 
 # Checks on every landing
-ci: ci-signoff ci-flow
+ci: ci-signoff ci-crossing ci-flow
+
+ci-crossing: crossing-sim crossing-selftest
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci

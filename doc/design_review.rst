@@ -3,8 +3,9 @@ Design review of isu_slice
 
 The plan of the slice was reviewed against the requirements before any design
 work. Every finding was shown with a concrete failing case, and the
-specification carries each fix. R9 is the only finding whose proposed fix was
-not taken, for the reason given in its row. No requirement was eased.
+specification carries each fix. The proposed fix of R9 was first not taken,
+and a second review (S1 below) showed that reading to be wrong. No requirement
+was eased.
 
 The covering runs of the testbench are named by their plusargs, as listed in
 the specification, section "Verification".
@@ -115,7 +116,7 @@ the specification, section "Verification".
      - Not taken as proposed, because no strap share that the requirements
        allow meets 3% with an end feed. The top level joins the block on M7,
        and this is read as a contact along the whole length of every M7
-       strap. The integration notes state it as a requirement on the top.
+       strap. Withdrawn after S1: no layer above M7 can make that contact.
      - sign-off drop check (``ir``), and the integration notes
    * - R10
      - The collectors kept storage that the schedule never reads, and the
@@ -155,9 +156,9 @@ the specification, section "Verification".
        their via stacks to M7 have nowhere to land along the whole row;
        0.288 um straps centred on their own rail failed the same way.
      - serious
-     - M6 strap pairs stand only over the SRAM columns, where there are no
-       rails and the straps feed the macros' M4 stripes; M7 pairs cover the
-       whole core. M6 in the logic regions is left to signals.
+     - M6 strap pairs first stood only over the SRAM columns. After S1 the
+       row straps are laid by the grid script, each centred on a rail of its
+       own net, which leaves the other net's stacks 0.099 um of clearance.
      - ``check_power_grid`` in the grid stage, sign-off grid and drop checks,
        ``make check-straps``
    * - R14
@@ -168,3 +169,71 @@ the specification, section "Verification".
      - Abutting macros stand 0.54 um apart, and the bank field ends at
        115.0 um in place of about 114 um.
      - detailed routing of runs 3 and later, sign-off routing check
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised the cases below,
+after the first layout. Each was run on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 24 8 26 18
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - S1
+     - The drop was analysed with a feed along every M7 strap, but no layer
+       lies above M7, so the top level can join the straps only at the block
+       edge.
+     - A grid of 12% of M7 passed 3% with a feed along the straps. Fed at the
+       strap ends, as in silicon, it drops about 29% by the sheet estimate of
+       the specification, section "Power grid".
+     - serious
+     - Sign-off now feeds each net only at the strap ends on the die edge.
+       M6 straps run over the rows from edge to edge and are fed at the west
+       and east edges, and both layers are sized near the 25% limit. The
+       drop stays above 3%, since meeting it this way needs about 41% of
+       M7 and 50% of M6, and it is listed as open.
+     - sign-off drop check (``ir``) with the generated feed points,
+       ``make check-straps``
+   * - S2
+     - A reset of one domain clears the handshake toggles, which can look
+       like a completed transfer or start a repeated one.
+     - A core reset clears the acknowledge while a read waits, and the
+       acknowledge crosses one ``hclk`` edge ahead of the reset view, so the
+       read ends with OKAY and stale data. A 3 ns core reset is released
+       before the fabric side clears its request, and the core repeats the
+       last access.
+     - serious
+     - Already handled. The fabric side acts on the acknowledge one edge
+       after its synchronizer, so the reset view always arrives first. Each
+       reset must be held for 20 ns, which covers the 10 ns that the fabric
+       side takes to clear its request. The specification derives both.
+     - crossing testbench with random synchronizer delay
+       (``make crossing-sim``), which fails with a 3 ns reset
+       (``make crossing-selftest``), and ``+test=core_reset``
+   * - S3
+     - A base change that the rule allowed sent a pending fetch beat to
+       another wavefront's registers.
+     - Wavefront 2 at base 0x40 has a beat for register 5 waiting for a write
+       slot. Software writes base 0x80, and the beat lands at 0x85.
+     - moderate
+     - The rule now also forbids a base change while a fetch of the
+       wavefront is outstanding or queued, and the specification says that
+       the base is added when a beat is written. The design was not changed.
+     - ``+test=fetch``, and a testbench assertion on its own base writes
+   * - S4
+     - A posted debug read had no defined outcome when the core alone was
+       reset.
+     - A debug read waits behind a stream that fills its bank's read slots
+       when the core is reset, after the AHB write has ended with OKAY.
+     - moderate
+     - Already handled, now stated. The reset clears ``DBG_STATUS`` and the
+       data, and a status with neither pending nor done after a posted read
+       tells software that the read was dropped.
+     - ``+test=core_reset``

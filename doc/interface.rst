@@ -107,8 +107,12 @@ asynchronously and released through a two-stage synchronizer inside the slice.
 With ``test_mode`` at 1, ``rst_n`` acts on the core directly, without the
 synchronizer, so that a tester controls the reset: the core is in reset
 exactly while ``rst_n`` is low.
-Each reset must be held asserted for at least 20 ns. Hold ``scan_en`` and
-``test_mode`` at 0 in functional operation.
+Each reset must be held asserted for at least 20 ns, in test mode too. The
+other side of the register crossing sees a reset through a two-flop
+synchronizer and clears its end of the handshake one edge later, which takes
+at most four ``hclk`` cycles (10 ns) after ``rst_n`` falls. A shorter reset could be released before the
+fabric side has cleared its request, and the core would then repeat the last
+access. Hold ``scan_en`` and ``test_mode`` at 0 in functional operation.
 
 Wavefronts, quarters and frames
 -------------------------------
@@ -466,9 +470,10 @@ Where requests meet
      - held until the beats are written (see "Fetch return")
    * - Two slots writing one component, or a read-cycle conflict
      - the bundle is illegal
-   * - ``BASE_w`` written while the wavefront has bundles in flight or beats
-     queued
+   * - ``BASE_w`` written while the wavefront has bundles in flight, beats
+     queued or a fetch outstanding
      - not allowed; software changes a base only while the wavefront is idle
+       and has no fetch requested from memory that has not returned
    * - An illegal bundle counted in the cycle that ``ILLEGAL_w`` is cleared
      - the count becomes 1
    * - A write to ``DBG_ADDR`` while a debug read is pending
@@ -488,8 +493,12 @@ and back. The slave holds ``hreadyout`` low until the core has answered, which
 takes at most 10 ``hclk`` cycles while both domains are out of reset. Write
 data are sampled in the first cycle of the data phase. A transfer ends with an
 ERROR response (two cycles, as AHB-Lite requires) if the core is in reset at
-its address phase, or if the core reset arrives while it waits. Addresses that
-the map does not name read as zero and ignore writes.
+its address phase, or if the core reset arrives before the core has answered
+it. A transfer that the core answered just before the reset can still end
+with OKAY, and a read then returns the value from before the reset. A write
+that ends with ERROR may have taken effect before the reset, which then
+clears it. Addresses that the map does not name read as zero and ignore
+writes.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -526,6 +535,10 @@ the map does not name read as zero and ignore writes.
      - 0
 
 A base write takes effect for bundles accepted after the transfer completes.
+The base is added to a fetch beat's register when the beat is written, not
+when it is accepted, so a beat that arrives after the change is written at the
+new base. This is why a base must not change while a fetch of its wavefront is
+outstanding or queued.
 
 Debug reads
 ~~~~~~~~~~~
@@ -540,6 +553,11 @@ fills every read slot of that bank it waits. When the word is captured,
 ``DBG_DATA_0`` to ``DBG_DATA_3`` take it (a constant bank gives components x
 and y, or z and w, in bits [63:0] and zeros above), ``pending`` clears and
 ``done`` sets. Software polls ``DBG_STATUS`` and then reads the data.
+
+A core reset drops a pending debug read. ``DBG_STATUS`` then reads 0, with
+neither ``pending`` nor ``done`` set, and ``DBG_DATA_0`` to ``DBG_DATA_3`` read
+0. Once a read has been posted, this status arises only from a core reset, so
+software that sees it knows that the read was dropped and posts it again.
 
 Resets
 ------
@@ -582,4 +600,8 @@ handshakes with two-flop synchronizers, and the address and data that they
 qualify are held stable while they cross. Each side clears its end of every
 handshake while either domain is in reset, seeing the other's reset through a
 synchronizer, so a reset of one side can neither start a phantom transfer nor
-complete a stale one.
+complete a stale one. The fabric side compares the acknowledge one ``hclk``
+edge after its synchronizer, so that its view of a core reset, which passes
+through a synchronizer of its own, is never later than an acknowledge that
+the reset has cleared. A transfer that waits when the core reset arrives
+therefore ends with ERROR, never with OKAY and stale data.

@@ -647,7 +647,8 @@ run is selected by a plusarg.
    * - ``+test=forward``
      - PV and PS chains with gaps, hold-offs and replacement of a store entry
    * - ``+test=fetch``
-     - Fetch pressure, the hold-off and a dependent bundle
+     - Fetch pressure, the hold-off and a dependent bundle, and a base change
+       after a queued beat is written
    * - ``+test=illegal``
      - Every illegal kind, the counters, and three constant lines used
        legally
@@ -656,7 +657,7 @@ run is selected by a plusarg.
        frames
    * - ``+test=core_reset``
      - Core reset alone in mid-traffic, with an access in the first cycle
-       after it
+       after it, and a posted debug read that the reset drops
    * - ``+test=fabric_reset``
      - Fabric reset alone in mid-transfer, with a write and a read in the
        first cycle after it
@@ -665,6 +666,19 @@ run is selected by a plusarg.
    * - ``+test=ready``
      - A bundle first presented in the cycle that ends at an accepting edge,
        and the spacing of bundles
+
+The testbench also fails a run in which it breaks a rule of the interface
+itself: a reset held for less than 20 ns, or a base written while its
+wavefront has a bundle in flight or a fetch beat queued or on its way.
+
+A second testbench runs the AHB slave alone against resets of either clock
+domain at random times (``make crossing-sim``). In it each synchronizer is
+replaced by a model that lets a changed input arrive one edge late at
+random, as a metastable first stage can. It checks that every read that ends
+with OKAY returns a value that the register held, that every write takes
+effect at most once and exactly once if it ends with OKAY, and that no access
+starts without a transfer. With 3 ns resets it must fail
+(``make crossing-selftest``).
 
 Risks
 -----

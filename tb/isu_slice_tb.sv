@@ -404,6 +404,30 @@ module isu_slice_tb;
     forever #(hclk_period / 2.0) hclk = ~hclk;
   end
 
+  // Reset pulses after the first release
+  real rst_n_fall_time = 0.0;
+  real hresetn_fall_time = 0.0;
+  bit rst_n_released = 0;
+  bit hresetn_released = 0;
+
+  always @(negedge rst_n) rst_n_fall_time = $realtime;
+
+  always @(posedge rst_n) begin
+    if (rst_n_released)
+      assert ($realtime - rst_n_fall_time >= 20.0)
+      else fail($sformatf("rst_n held low for %0.3f ns, less than 20 ns", $realtime - rst_n_fall_time));
+    rst_n_released = 1;
+  end
+
+  always @(negedge hresetn) hresetn_fall_time = $realtime;
+
+  always @(posedge hresetn) begin
+    if (hresetn_released)
+      assert ($realtime - hresetn_fall_time >= 20.0)
+      else fail($sformatf("hresetn held low for %0.3f ns, less than 20 ns", $realtime - hresetn_fall_time));
+    hresetn_released = 1;
+  end
+
   // Random numbers
   isu_stimulus stimulus = new();
 
@@ -935,6 +959,7 @@ module isu_slice_tb;
         fail($sformatf("AHB read of 0x%03h returned %h, expected %h", request.addr, data, expected));
     end else begin
       if (word < 8) begin
+        check_base_write(request, "at the end of the transfer");
         model.base[word] = request.data[7:0];
         base_uncertain[word] = 0;
       end else if (word < 16) begin
@@ -944,6 +969,26 @@ module isu_slice_tb;
         debug_address = request.data[11:0];
       end
     end
+  endtask
+
+  // Bundles, queued beats and outstanding fetches of a wave, which a base write must not meet
+  function automatic string wave_activity(int wave);
+    int outstanding;
+    outstanding = 0;
+    foreach (beat_items[i]) if (beat_items[i].wave == wave) outstanding++;
+    if (presented_beat_wave == wave) outstanding++;
+    if (model.flight_count(wave) != 0) return $sformatf("bundles in flight (%0d)", model.flight_count(wave));
+    if (model.queued_beats(wave) != 0) return $sformatf("fetch beats queued (%0d)", model.queued_beats(wave));
+    if (outstanding != 0) return $sformatf("fetch beats not yet returned (%0d)", outstanding);
+    return "";
+  endfunction
+
+  task automatic check_base_write(ahb_request_t request, string when);
+    string activity;
+    if (request.other || !request.write || request.addr[11:2] >= 10'd8) return;
+    activity = wave_activity(int'(request.addr[4:2]));
+    assert (activity == "")
+    else fail($sformatf("bench wrote BASE_%0d %s while the wave had %s", request.addr[4:2], when, activity));
   endtask
 
   // Post of a debug read as its address phase is taken
@@ -1026,6 +1071,8 @@ module isu_slice_tb;
       data_fall_count = fall_count;
       address_active = 0;
       -> address_taken;
+      // A write that starts in core reset ends with ERROR and changes no base
+      if (!data_reset_at_address) check_base_write(address_request, "at the address phase");
       hwdata <= address_request.write ? address_request.data : random32();
       if (address_request.other) begin
         other_phase <= 1'b1;
@@ -1194,6 +1241,23 @@ module isu_slice_tb;
       if (guard > 200) fail($sformatf("debug read of bank %0d word %0d never finished", bank, word));
     end while (data !== 32'd2);
     for (int i = 0; i < 4; i++) ahb_read(12'h050 + 12'(4*i), data);
+  endtask
+
+  // Debug read that returns the word, for checks of a known value
+  task automatic debug_word(int bank, int word, output logic [127:0] value);
+    logic [31:0] data;
+    int guard;
+    ahb_write(12'h040, {20'd0, 4'(bank), 8'(word)});
+    guard = 0;
+    do begin
+      ahb_read(12'h044, data);
+      guard++;
+      if (guard > 200) fail($sformatf("debug read of bank %0d word %0d never finished", bank, word));
+    end while (data !== 32'd2);
+    for (int i = 0; i < 4; i++) begin
+      ahb_read(12'h050 + 12'(4*i), data);
+      value[32*i +: 32] = data;
+    end
   endtask
 
   task automatic read_illegal_counts();
@@ -1570,6 +1634,85 @@ module isu_slice_tb;
       end
     join
     wait_quiet();
+
+    // The base is added when a beat is written, so BASE_2 moves only once its beat has been written
+    phase("fetch: BASE_2 moved from 0x40 to 0x80 between two beats of register 5");
+    begin
+      logic [255:0] first_beat;
+      logic [255:0] second_beat;
+      logic [127:0] value;
+      logic [127:0] old_contents [2];
+      int half;
+      int qpair;
+      int bank;
+      longint taken;
+      longint written;
+      half = random_below(2);
+      qpair = random_below(2);
+      bank = 4*qpair + 2*half;
+      first_beat = random256();
+      second_beat = random256();
+      if (model.base[c] !== 8'h40) fail($sformatf("BASE_2 is %h before the base change, expected 40", model.base[c]));
+      for (int k = 0; k < 2; k++) debug_word(bank + k, 8'h85, old_contents[k]);
+
+      // Fill every write slot from waves 0 and 1 so that the first beat waits
+      fork
+        begin
+          for (int n = 0; n < 20; n++) begin
+            wait_bundles_below(2);
+            push_bundle((n % 2) ? b : a, stimulus.all_writes_bundle(random_below(8)));
+          end
+        end
+        begin
+          wait_clk(24);
+          push_beat(c, 5, half, qpair, first_beat);
+          while (model.queued_beats(c) == 0) @(posedge clk);
+          taken = model.cycle;
+          while (model.queued_beats(c) != 0) @(posedge clk);
+          written = model.cycle;
+        end
+      join
+      wait_quiet();
+      $display("first beat taken at edge %0d and written at edge %0d", taken, written);
+      if (written - taken <= 4) fail("first beat of register 5 was written at its first write slot, expected it to wait");
+
+      // Check the first beat at 0x45 and the old contents of 0x85
+      push_bundle(c, stimulus.reader_bundle(5));
+      wait_quiet();
+      for (int k = 0; k < 2; k++) begin
+        debug_word(bank + k, 8'h45, value);
+        if (value !== first_beat[128*k +: 128])
+          fail($sformatf("bank %0d word 0x45 holds %h after the first beat, expected %h", bank + k, value,
+                         first_beat[128*k +: 128]));
+      end
+
+      change_base(c, 8'h80);
+      for (int k = 0; k < 2; k++) begin
+        debug_word(bank + k, 8'h85, value);
+        if (value !== old_contents[k])
+          fail($sformatf("bank %0d word 0x85 holds %h after the base change, expected its old %h", bank + k, value,
+                         old_contents[k]));
+      end
+      push_bundle(c, stimulus.reader_bundle(5));
+      wait_quiet();
+
+      // Check the second beat at 0x85, with 0x45 left as it was
+      push_beat(c, 5, half, qpair, second_beat);
+      wait_quiet();
+      for (int k = 0; k < 2; k++) begin
+        debug_word(bank + k, 8'h85, value);
+        if (value !== second_beat[128*k +: 128])
+          fail($sformatf("bank %0d word 0x85 holds %h after the second beat, expected %h", bank + k, value,
+                         second_beat[128*k +: 128]));
+        debug_word(bank + k, 8'h45, value);
+        if (value !== first_beat[128*k +: 128])
+          fail($sformatf("bank %0d word 0x45 holds %h after the second beat, expected %h", bank + k, value,
+                         first_beat[128*k +: 128]));
+      end
+      push_bundle(c, stimulus.reader_bundle(5));
+      wait_quiet();
+      change_base(c, 8'h40);
+    end
   endtask
 
   task automatic test_illegal();
@@ -1993,6 +2136,50 @@ module isu_slice_tb;
     join
     wait_quiet();
 
+    // A core reset drops a debug read that waits for a slot, and clears DBG_STATUS and DBG_DATA_i
+    phase("core_reset: core reset while a debug read of bank 0 waits under a stream");
+    begin
+      logic [127:0] word_value;
+      int word;
+      word = (int'(model.base[0]) + 3) % 256;
+      fork
+        begin
+          for (int n = 0; n < 80; n++) begin
+            wait_bundles_below(3);
+            push_bundle((n % 2) ? 1 : 0, stimulus.xy_bundle(8));
+          end
+        end
+        begin
+          wait_clk(40);
+          debug_saturated = 1;
+          ahb_write(12'h040, {20'd0, 4'd0, 8'(word)});
+          ahb_read(12'h044, value);
+          if (value !== 32'd1)
+            fail($sformatf("DBG_STATUS %h under a stream that fills bank 0, expected pending", value));
+          phase($sformatf("core_reset: DBG_STATUS %h with the read of word %0d waiting, core reset follows", value, word));
+          core_reset_pulse(25);
+          while (!model.core_active()) @(posedge clk);
+          repeat (8) @(posedge hclk);
+          ahb_read(12'h044, value);
+          if (value !== 32'd0) fail($sformatf("DBG_STATUS %h after the core reset, expected 0", value));
+          for (int i = 0; i < 4; i++) begin
+            ahb_read(12'h050 + 12'(4*i), value);
+            if (value !== 32'd0) fail($sformatf("DBG_DATA_%0d %h after the core reset, expected 0", i, value));
+          end
+          phase("core_reset: DBG_STATUS and DBG_DATA_0 to DBG_DATA_3 read 0 after the reset");
+        end
+      join
+      wait_quiet();
+
+      // Post it again once the stream has ended
+      debug_word(0, word, word_value);
+      if (!model.bank_known[0][word]) fail($sformatf("bank 0 word %0d unknown to the model", word));
+      else if (word_value !== model.bank[0][word])
+        fail($sformatf("reposted debug read of bank 0 word %0d returned %h, expected %h", word, word_value,
+                       model.bank[0][word]));
+      phase($sformatf("core_reset: reposted read of word %0d returned %h", word, word_value));
+    end
+
     // Last, since the model knows no test mode: rst_n acts on the core at once
     phase("core_reset: test_mode passes rst_n straight to the core");
     scoreboard_paused = 1;
@@ -2003,7 +2190,7 @@ module isu_slice_tb;
     #(clk_period * 0.25);
     if (fetch_ready !== 1'b0 || const_ready !== 1'b0 || bundle_ready !== 1'b0)
       fail("test_mode: a ready output stayed high while rst_n was low");
-    repeat (4) @(negedge clk);
+    repeat (int'($ceil(21.0 / clk_period))) @(negedge clk);
     if (fetch_ready !== 1'b0 || const_ready !== 1'b0 || alu_valid !== 1'b0)
       fail("test_mode: the core left reset while rst_n was low");
     rst_n = 1'b1;
