@@ -508,27 +508,31 @@ the M7 straps.
 
 On M7, pairs of VDD and VSS straps 0.544 um wide and 0.544 um apart repeat
 every 6.08 um over the whole die. On M6, pairs of 0.288 um straps repeat
-every 4.32 um over the standard-cell rows, from the die edge to the first
-SRAM, between the SRAM columns and on to the other edge. Each row strap is
-centred on a rail of its own net, which keeps the other net's via stacks on
-the neighbouring rails 0.099 um from it, more than the 0.072 um that M6
-needs. A wider strap, or one between two rails, would cover the other net's
-rails and cut them off from M7. Over the SRAMs the M6 pairs lie on the
-macros' M4 supply stripes of their own net, every sixth stripe pair (4.608
-um), and join them with short vias of four cuts. A macro strap may reach
-into the SRAM's 1.08 um halo to meet an M7 strap, so the row straps stop
-1.6 um short of each SRAM. The row straps are laid by the
-grid script, because the grid generator finds no room for the other net's
-stacks beside an M6 strap, and every row strap joins each M7 strap of its
-net that it crosses. The M6 and M7 strap ends at the die edge are the
-block's supply pins.
+every 4.32 um and run unbroken from the west to the east edge, over the
+SRAMs too. Each M6 strap is centred on a rail of its own net, which keeps the
+other net's via stacks on the neighbouring rails 0.099 um from it, more than
+the 0.072 um that M6 needs. A wider strap, or one between two rails, would
+cover the other net's rails and cut them off from M7. Every M6 strap joins
+each M7 strap of its net that it crosses. Over an SRAM, a strap joins each
+M4 supply stripe of its net that lies under it, through short vias of four
+cuts, because the wide-cut via rules leave the end cuts of a long via
+without M5 enclosure. The stripes repeat every 0.768 um, so about a third of
+the straps over an SRAM find a stripe of their own net under them. The M6
+straps are laid by the grid script, because the grid generator finds no room
+for the other net's stacks beside an M6 strap. The M6 and M7 strap ends at
+the die edge are the block's supply pins.
+
+An M6 strap that stopped at each SRAM column would leave the bank field fed
+from the north and south edges alone, over M7. Run 8 did this and dropped
+19% in the bank field, against about 3% in the east region, where its M6
+straps ran unbroken to the edge.
 
 The straps may take at most 25% of the tracks of each layer. M6 and M7 both
 have a track pitch of 0.064 um. A minimum-width wire must keep the wide-metal
 spacing of 0.072 um from a strap, so a 0.544 um strap closes a window of
 0.544 + 2 x (0.072 + 0.016) = 0.72 um, about 11 tracks, and a 0.288 um strap
 one of 0.464 um, about 7 tracks. The strap check counts 22.7% of the M7
-tracks and 19.4% of the M6 tracks.
+tracks and 20.5% of the M6 tracks.
 
 The static drop is at most 3% of the supply on each rail at the typical
 corner (0.7 V), which is 21 mV. The drop analysis feeds each net only at the

@@ -145,8 +145,8 @@ check-gds-layers:
 	$(KLAYOUT_PYTHON) $(FLOW_ROOT)/scripts/check_gds_layers.py $(FINAL_GDS)
 
 # Shift every scan chain of the stitched netlist
-check-scan: $(RESULTS_DIR)/6_final.v
-	$(PYTHON) $(FLOW_ROOT)/scripts/check_scan.py $< --report $(REPORTS_DIR)/6_final_scan_chains.rpt
+check-scan: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/4_1_stitch.odb
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_scan.py $< --report $(REPORTS_DIR)/4_1_scan_chains.rpt
 
 check-scan-selftest: $(RESULTS_DIR)/4_1_stitch.v
 	@mkdir -p $(SELFTEST_DIR)

@@ -25,60 +25,13 @@ add_pdn_stripe -grid core -layer M7 -width $PDN_M7_WIDTH -spacing $PDN_M7_SPACIN
 # A pitch on the cuts keeps the V6 cuts 45 nm apart, as the deck needs.
 add_pdn_connect -grid core -layers {M1 M7} -min_width_layers {M2 M3 M4 M5 M6} -cut_pitch $PDN_CUT_PITCH
 
-# Centre of the lowest supply pin shape of a macro, in um from its bottom edge
-proc lowest_pin_centre {master net} {
-  set lowest {}
-  foreach mpin [[$master findMTerm $net] getMPins] {
-    foreach box [$mpin getGeometry] {
-      set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-      if {$lowest eq "" || $centre < $lowest} {
-        set lowest $centre
-      }
-    }
-  }
-  return $lowest
-}
-
-# Lay M6 strap pairs over each SRAM and join them to its pins and the M7 straps
-# Each strap lies on a bank supply stripe of its own net, so the pitch is a
-# whole number of stripe pitches. The wide-cut via rules leave the end cuts
-# of a long via without M5 enclosure, so short vias of four cuts are used.
-foreach master_name $MACRO_MASTERS {
-  set master [[ord::get_db] findMaster $master_name]
-  set patterns {}
-  foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $master} {
-      lappend patterns "^[string map {. \\. [ \\[ ] \\] $ \\$ \\ \\\\} [$inst getName]]\$"
-    }
-  }
-  if {$patterns eq ""} {
-    continue
-  }
-  set vdd_centre [lowest_pin_centre $master VDD]
-  set vss_centre [lowest_pin_centre $master VSS]
-  set stripe_pitch [expr {2 * abs($vdd_centre - $vss_centre)}]
-  if {$vss_centre < $vdd_centre} {
-    set vss_centre [expr {$vss_centre + $stripe_pitch}]
-  }
-  set pitch [expr {$stripe_pitch * $PDN_M6_MACRO_STRIPES}]
-  set spacing [expr {$vss_centre - $vdd_centre - $PDN_M6_WIDTH}]
-  puts [format "%s: %d instances, M6 pairs at %.3f um pitch from %.3f um" $master_name [llength $patterns] $pitch $vdd_centre]
-
-  define_pdn_grid -name $master_name -macro -instances $patterns -voltage_domains CORE \
-    -halo "$MACRO_HALO $MACRO_HALO $MACRO_HALO $MACRO_HALO" -starts_with POWER
-  add_pdn_stripe -grid $master_name -layer M6 -width $PDN_M6_WIDTH -spacing $spacing \
-    -pitch $pitch -offset $vdd_centre
-  add_pdn_connect -grid $master_name -layers {M4 M6} -cut_pitch $PDN_CUT_PITCH -max_columns 4 \
-    -dont_use_vias {.*widePWR.*}
-  add_pdn_connect -grid $master_name -layers {M6 M7} -cut_pitch $PDN_CUT_PITCH
-}
-
 pdngen -failed_via_report $REPORTS_DIR/3_pdn_failed_vias.rpt
 
-# Row straps on M6
+# M6 straps
 #
-# Each strap is centred on a rail of its own net and runs from the die edge
-# to the first SRAM, between the SRAM columns, and on to the other edge.
+# Each strap is centred on a rail of its own net and runs from the west to
+# the east edge, over the SRAMs too, where it joins the bank supply stripes of
+# its net that lie under it.
 
 # Find the lowest VDD rail
 set m1 [$tech findLayer M1]
@@ -121,17 +74,6 @@ $params setYTopEnclosure 50
 $row_via setViaGenerateRule [$tech findViaGenerateRule M7_M6]
 $row_via setViaParams $params
 
-# Collect the SRAM outlines with their clearance
-set clearance [expr {round($PDN_M6_MACRO_CLEARANCE * $dbu)}]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
-      [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
-  }
-}
-
 # Collect the M7 straps of each net
 foreach net_name {VDD VSS} {
   set m7_straps($net_name) {}
@@ -152,63 +94,55 @@ foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
   set bterm [lindex [$net getBTerms] 0]
-  set pieces 0
+  set straps 0
   set vias 0
   for {set y $start_y($net_name)} {$y + $half_width < [$core yMax]} {incr y $strap_pitch} {
     set low [expr {$y - $half_width}]
     set high [expr {$y + $half_width}]
-    set blocked {}
-    foreach box $macro_boxes {
-      lassign $box x1 y1 x2 y2
-      if {$high > $y1 && $low < $y2} {
-        lappend blocked [list $x1 $x2]
-      }
+    set x1 [$die xMin]
+    set x2 [$die xMax]
+    odb::dbSBox_create $swire $m6 $x1 $low $x2 $high STRIPE
+    incr straps
+    foreach strap $m7_straps($net_name) {
+      lassign $strap sx1 sx2
+      odb::dbSBox_create $swire $row_via [expr {($sx1 + $sx2) / 2}] $y STRIPE
+      incr vias
     }
-    set free {}
-    set x [$die xMin]
-    foreach span [lsort -integer -index 0 $blocked] {
-      lassign $span x1 x2
-      if {$x1 > $x} {
-        lappend free [list $x $x1]
-      }
-      set x [expr {max($x, $x2)}]
-    }
-    if {$x < [$die xMax]} {
-      lappend free [list $x [$die xMax]]
-    }
-    foreach span $free {
-      lassign $span x1 x2
-      odb::dbSBox_create $swire $m6 $x1 $low $x2 $high STRIPE
-      incr pieces
-      foreach strap $m7_straps($net_name) {
-        lassign $strap sx1 sx2
-        if {$sx1 >= $x1 && $sx2 <= $x2} {
-          odb::dbSBox_create $swire $row_via [expr {($sx1 + $sx2) / 2}] $y STRIPE
-          incr vias
-        }
-      }
-      foreach edge [list [$die xMin] [$die xMax]] {
-        if {$edge == $x1 || $edge == $x2} {
-          set pin [odb::dbBPin_create $bterm]
-          set pin_x1 [expr {$edge == $x1 ? $x1 : $x2 - $pin_length}]
-          odb::dbBox_create $pin $m6 $pin_x1 $low [expr {$pin_x1 + $pin_length}] $high
-          $pin setPlacementStatus FIRM
-        }
-      }
+    foreach edge [list $x1 $x2] {
+      set pin [odb::dbBPin_create $bterm]
+      set pin_x1 [expr {$edge == $x1 ? $x1 : $x2 - $pin_length}]
+      odb::dbBox_create $pin $m6 $pin_x1 $low [expr {$pin_x1 + $pin_length}] $high
+      $pin setPlacementStatus FIRM
     }
   }
-  puts "$net_name: $pieces M6 row straps, $vias vias to M7"
+  puts "$net_name: $straps M6 straps, $vias vias to M7"
 }
+
+# Join the SRAM supply stripes to the M6 straps above them
+#
+# The grid generator runs again, on the wires laid so far, with only the
+# macros' connections. The wide-cut via rules leave the end cuts of a long via
+# without M5 enclosure, so short vias of four cuts are used.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -existing -name laid
+foreach master_name $MACRO_MASTERS {
+  define_pdn_grid -name $master_name -macro -cells $master_name -voltage_domains CORE \
+    -halo "$MACRO_HALO $MACRO_HALO $MACRO_HALO $MACRO_HALO"
+  add_pdn_connect -grid $master_name -layers {M4 M6} -cut_pitch $PDN_CUT_PITCH -max_columns 4 \
+    -dont_use_vias {.*widePWR.*}
+}
+pdngen -failed_via_report $REPORTS_DIR/3_pdn_failed_sram_vias.rpt
 global_connect
 
 # Keep the router's V1 cuts off the rails' via stacks
 #
 # The deck wants 30 nm between the corners of two V1 cuts without an M2 end
-# cap, which the technology LEF does not give the router. A V1 blockage 12 nm
-# around each stack's cuts, plus the 18 nm cut spacing that the router keeps
-# from it, gives the 30 nm.
+# cap, which the technology LEF does not give the router. A V1 blockage 30 nm
+# around each stack's cuts holds the router's cuts that far off, because the
+# router keeps them out of the blockage but no further.
 set v1 [$tech findLayer V1]
-set margin [expr {round(0.012 * $dbu)}]
+set margin [expr {round(0.030 * $dbu)}]
 set blockages 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {

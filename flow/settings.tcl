@@ -110,13 +110,12 @@ set PIN_STEP_TOP 0.192
 # Power grid
 # The top level can join the block only at its edges, since no layer lies
 # above M7: the M7 straps at the north and south edges and the M6 straps at
-# the west and east edges. Both layers therefore run edge to edge and are
-# sized close to the 25% track limit.
-# The row straps on M6 are laid by the grid script and not by the grid
-# generator, which finds no room for the other net's M1 to M7 stacks beside
-# them. Each is centred on a rail of its own net, so that those stacks keep
-# 0.099 um from it.
-# Over the SRAMs the M6 pairs lie on bank supply stripes of their own net.
+# the west and east edges. Both layers therefore run edge to edge, over the
+# SRAMs too, and are sized close to the 25% track limit.
+# The M6 straps are laid by the grid script and not by the grid generator,
+# which finds no room for the other net's M1 to M7 stacks beside them. Each
+# is centred on a rail of its own net, so that those stacks keep 0.099 um
+# from it.
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAP_DISTANCE 25
 set PDN_RAIL_WIDTH 0.018
@@ -129,8 +128,6 @@ set PDN_M6_WIDTH 0.288
 set PDN_M6_PITCH 4.32
 set PDN_M6_FIRST_VDD 2.43
 set PDN_M6_VSS_OFFSET 2.43
-set PDN_M6_MACRO_STRIPES 6
-set PDN_M6_MACRO_CLEARANCE 1.6
 
 # Scan
 # Every DFFHQN flop becomes the SDFH of its size, which also has only QN, so
