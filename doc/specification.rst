@@ -550,8 +550,10 @@ f = 0.067 on M6 and 0.089 on M7, as built, the centre drops about 45 mV
 (6.5%) before the rails and vias add their part. Reaching 21 mV needs
 f = 0.156 on both layers, which closes about 41% of the M7 tracks and 50%
 of the M6 tracks. The grid is therefore sized close to the track limit, and
-the drop stays above the target. The measured figure is kept in ``runs/``
-and in the README.
+the drop stays above the target. This estimate is a lower bound, because the
+SRAMs draw 40% of the current at their pins in the middle of the field. Run 9
+measured 11.96% on VDD and 11.32% on VSS at worst, both at an SRAM of column
+z, and 3.0% on average on VDD.
 
 Technology set-up and flow
 --------------------------

@@ -88,3 +88,25 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - 92,882
      - 12,768
      - ``r07_final_pass.rst``
+   * - 8
+     - 86098bd (row straps 0.5 um from the SRAMs)
+     - routed repair, GDS
+     - -41.2 (global route); +6.0 (routed)
+     - -139 (global route); 0
+     - +5.3
+     - 0
+     - 14 router, all M6 at column z
+     - 89,253
+     - 12,555
+     - ``r08_edge_feed.rst``
+   * - 9
+     - 90e8ad1
+     - routed repair, GDS, whole sign-off
+     - -62.4 (global route); +27.8 (routed)
+     - -179 (global route); 0
+     - +5.4
+     - 0
+     - 0 router
+     - 89,996
+     - 12,388
+     - ``r09_straps_over_srams.rst``

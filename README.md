@@ -12,57 +12,60 @@ seven layers (M1 to M7), at 52,582 synthesized cells and ten SRAM macros.
 
 ![Routed isu_slice](doc/isu_slice_layout.png)
 
-The picture is the routed block of run 7 (182.9 x 290.5 um), drawn by
+The picture is the routed block of run 9 (182.9 x 290.5 um), drawn by
 `flow/draw_routing.tcl` and reduced by `make readme-picture`. The bank
 columns x, y, z and w stand west of centre, the constant banks under x and y,
 and the crossbar and operand registers fill the east third.
 
 ## Status
 
-The design is **not signed off**. The figures below come from run 7, the flow
-at commit 8df1ab0 (RTL as frozen at aa6e64a), and from the whole sign-off run
-on it with `signoff` 1.6d. Every open item stands in `signoff/pending` with
-its figure, and `runs/` records each run that decided something.
+The design is **not signed off**. The figures below come from run 9, the flow
+at commit 90e8ad1 (RTL as frozen at aa6e64a), and from the whole sign-off run
+on it with `signoff` 1.6d and `--record` (runs/signoff.csv). Every open item
+stands in `signoff/pending` with its figure, and `runs/` records each run that
+decided something.
 
-The whole sign-off run on run 7 had reported these checks when this README was
-written: lock, design, size, structure, bench, coverage, equiv, mutants,
-crossings, rtl, placement, gatesim, lvs, drc, power, electrical, parasitics,
-slack, corners and grid, with the drop on VDD from its log. The checks
-routing, macros, clocks, sdc, constrained, exceptions, goals, faults, levels
-and record had not reported yet; sdc, constrained and exceptions pass in the
-early run on the placed design of run 7.
+The block has no metal above M7, so the top level can join its supply only at
+the strap ends on the die edge. Since run 8 the drop is measured with feed
+points there alone, and the grid runs M7 straps from the north to the south
+edge and M6 straps from the west to the east edge, each near the 25% track
+limit. The 3% drop target cannot be met this way (specification, section
+"Power grid"), and it is listed as open.
 
-Closed: the testbench (12 runs), coverage, mutants, gate-level simulation,
-equivalence of the final netlist with the synthesized one and with the RTL,
-netlist structure, clock-domain crossings, placement, LVS, the port and
-layer checks of CI, and the project's own checks of SLVT share, strap share,
-layers above M7, scan shift and unknown control outputs.
+Closed: setup and hold in both modes at every corner, the testbench (12 runs)
+and the crossing testbench of the AHB slave, coverage, mutants, gate-level
+simulation, equivalence, netlist structure, clock-domain crossings,
+placement, LVS, electrical limits, power, and the project's own checks of
+SLVT share, strap share, layers above M7, scan shift and unknown control
+outputs.
 
-Open: DRC (70 markers in three rules that stock blocks do not break, from grid
-and router vias), the static drop on VDD (3.49% against 3%, on short rail
-pieces beside one SRAM column), one shift-mode path from rst_n that the
-constraints now bound but sign-off has not timed again, the clock skew of the
-project's own check (53.1 ps against 50 ps), and whatever else
-`signoff/pending` lists with its figure.
+Open: the static drop (11.96% on VDD and 11.32% on VSS against 3%, worst at the SRAMs of column z), DRC (38 V1.S.3 markers and one
+V0.M1.AUX.3 marker in the sampled windows, from vias that the router places
+by rules that the technology LEF lacks), and the clock skew of the project's
+own check (69.5 ps against 50 ps), and the clock slew at TT on five flops of
+one gated branch (131.2 ps against 60 ps). The run ended with SIGNOFF FAIL:
+failed drc and clocks, open ir, 25 checks passed. The V1.S.3 and clock slew
+items were found in this run and were added to `signoff/pending` after it had
+read the list, so they count as failed and not as open.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, functional, OCV 5% | slack >= 0 | +38.8 ps (shift mode +8.81 ns) | sign-off, run 7 |
-| Hold at SS and FF | slack >= 0 | +29.6 ps at SS, +7.4 ps at FF (shift +550 ps at SS) | sign-off, run 7 |
+| Setup at SS, functional, OCV 5% | slack >= 0 | +41.8 ps (shift mode +8.84 ns) | sign-off, run 9 |
+| Hold at SS and FF | slack >= 0 | +24.0 ps at SS, +4.1 ps at FF (shift +250 ps at FF) | sign-off, run 9 |
 | Bundle-in to first operands-out | fixed, at most 9 cycles | 6 cycles in every run, spread 0 | sign-off bench |
 | Throughput | 30 operands per cycle | 30.00 | sign-off bench, workload run |
 | Registered result to operand register | one cycle | one cycle (PV two frames later) | `+test=forward` |
-| SLVT share of cells | at most 25% | 6.3% | `make check-vt`, run 7 |
-| Utilization after placement | 47% | 47.4% | run 7 placement report |
+| SLVT share of cells | at most 25% | 10.7% | `make check-vt`, run 9 |
+| Utilization after placement | 47% | 47.2% | run 9 placement report |
 | Aspect ratio, long edges west and east | about 1.6:1 | 1.60 (core 178.6 x 286.2 um) | floorplan report |
-| Static IR drop per rail | at most 3% | VDD 3.49% at worst, 0.07% on average, at 90.8 mW (estimate: typical-only SRAM views) | sign-off, run 7 |
-| Strap share of M6 tracks | at most 25% | 1.1% | `make check-straps`, run 7 |
-| Strap share of M7 tracks | at most 25% | 12.9% | `make check-straps`, run 7 |
-| Shapes above M7 in the GDS | none | none | `make check-gds-layers`, run 7 |
+| Static IR drop per rail, fed at the die edge | at most 3% | VDD 11.96% (83.7 mV), VSS 11.32% (79.3 mV) at worst, VDD 3.0% on average, at 90.9 mW (estimate: typical-only SRAM views) | sign-off, run 9 |
+| Strap share of M6 tracks | at most 25% | 20.5% | `make check-straps`, run 9 |
+| Strap share of M7 tracks | at most 25% | 22.7% | `make check-straps`, run 9 |
+| Shapes above M7 in the GDS | none | none | `make check-gds-layers`, run 9 |
 | Macro area | at least 12,640 um2 | 12,640 | sign-off placement |
-| Clock skew and insertion, clk | reported | 53.1 ps skew, 312 ps mean at SS | `make check-clock`, run 7 |
+| Clock skew and insertion, clk | reported | 69.5 ps skew, 286 ps mean at SS | `make check-clock`, run 9 |
 
 ## RTL freeze
 
@@ -82,11 +85,12 @@ module (`PYTHON_EXE`), Verilator and ImageMagick, and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench and mutants checks; synthesis and the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check. About 11 minutes. |
+| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench and mutants checks; the crossing testbench and its failing 3 ns case; synthesis and the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check. About 16 minutes. |
 | `make sim` | The twelve testbench runs in the simulator |
+| `make crossing-sim`, `make crossing-selftest` | The AHB slave alone against resets, with synchronizers that pass a change one edge late at random; the self-test must fail with 3 ns resets |
 | `make final` | Every stage from synthesis to the routed, filled and streamed GDS |
 | `make handoff` | GDS, abstract LEF, netlist, SDC, and SPEF and Liberty for SS, TT and FF |
-| `make signoff` | `make final`, the whole sign-off run and the project's own target checks |
+| `make signoff` | `make final`, the feed points from the grid (`make sources`), the whole sign-off run and the project's own target checks |
 | `make check-own-selftest`, `make check-selftest`, `make check-scan-selftest` | Each own check on a bad input, which it must fail |
 
 Stages are redone when the content of their inputs changes. A whole sign-off
