@@ -94,7 +94,8 @@ module (`PYTHON_EXE`), Verilator and ImageMagick, and the ASAP7 platform under
 | `make check-own-selftest`, `make check-selftest`, `make check-scan-selftest` | Each own check on a bad input, which it must fail |
 
 Stages are redone when the content of their inputs changes. A whole sign-off
-run takes about two hours on this design.
+run takes about two and a half hours on this design (9,326 s for run 9 at
+`-j 10`).
 
 ## Where things are
 
