@@ -23,8 +23,11 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# Build the trees
-clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER
+# Bound the span of a leaf's registers
+# Without a bound, one leaf of the first routed trees drove two registers 41 and
+# 43 um to either side, and its clock slew at TT reached 131 ps against 60 ps.
+clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
+  -sink_clustering_max_diameter $CTS_LEAF_SPAN
 estimate_parasitics -placement
 
 # Even out the gated branches against the free ones where the router's hooks give a way

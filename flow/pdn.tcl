@@ -138,11 +138,12 @@ global_connect
 # Keep the router's V1 cuts off the rails' via stacks
 #
 # The deck wants 30 nm between the corners of two V1 cuts without an M2 end
-# cap, which the technology LEF does not give the router. A V1 blockage 30 nm
-# around each stack's cuts holds the router's cuts that far off, because the
-# router keeps them out of the blockage but no further.
+# cap, which the technology LEF does not give the router. A V1 blockage 40 nm
+# around each stack's cuts holds most of the router's cuts off. The router still
+# puts a few cuts inside it, 29.9 nm from a stack's corner, at 30 nm and at
+# 40 nm alike, and the deck finds those.
 set v1 [$tech findLayer V1]
-set margin [expr {round(0.030 * $dbu)}]
+set margin [expr {round(0.040 * $dbu)}]
 set blockages 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {

@@ -187,6 +187,8 @@ set SRAM_CLOCK_LEAD 60
 set CTS_TAP_TOLERANCE 10
 set HOLD_SLACK_MARGIN 8
 set CTS_MAX_SKEW 30
+# Largest span of the registers on one leaf (um)
+set CTS_LEAF_SPAN 40
 
 # Flow-only timing targets
 # Time scan_en as a core input in the flow, so that its tree is buffered and
