@@ -197,7 +197,7 @@ after the first layout. Each was run on the design as it stood.
      - Sign-off now feeds each net only at the strap ends on the die edge.
        M6 straps run over the rows from edge to edge and are fed at the west
        and east edges, and both layers are sized near the 25% limit. The
-       drop stays above 3% (11.96% in run 9), since meeting it this way
+       drop stays above 3% (11.92% in run 10), since meeting it this way
        needs about 41% of M7 and 50% of M6, and it is listed as open.
      - sign-off drop check (``ir``) with the generated feed points,
        ``make check-straps``

@@ -413,6 +413,19 @@ first stage of a synchronizer. The reset synchronizer stays out of the chains,
 and ``test_mode`` selects the raw ``rst_n`` in its place. A core chain holds
 about 12,000 / 16 = 750 flops, and one load takes about 7.5 us at 100 MHz.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock gets one buffered tree from its north-edge port, built after
+placement with the clock wires priced as M5. The registers on one leaf buffer
+span at most 40 um. A wider leaf drove two flops 84 um apart in run 9, and
+their clock slew at TT broke the 60 ps limit. The SRAM clock pins are taken
+off the net while the tree is built, and each SRAM is then hung on the
+register tree through a buffer of its own, at a tap about 60 ps earlier than
+the mean register arrival at SS. That early clock covers most of the 50 ps
+input hold time of the SRAMs. ``scan_en`` is timed as a core input in the
+flow, so it gets its own buffer tree.
+
 Floorplan
 ---------
 
