@@ -110,3 +110,14 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - 89,996
      - 12,388
      - ``r09_straps_over_srams.rst``
+   * - 10
+     - 206ee0d
+     - routed repair, GDS, whole sign-off from a clean checkout
+     - -37.4 (global route); +28.4 (routed)
+     - -258 (global route); 0
+     - +7.6
+     - 0
+     - 0 router
+     - 89,269
+     - 12,288
+     - ``r10_leaf_span.rst``

@@ -8,64 +8,63 @@ sources) with their opcodes to the ALUs on its east edge. ALU results and
 texture fetch returns are written back, and an AHB-Lite slave on the north
 edge gives software the register bases, illegal-bundle counters and debug
 reads. The block is built for 1.0 GHz in ASAP7 with the metal stack cut to
-seven layers (M1 to M7), at 52,582 synthesized cells and ten SRAM macros.
+seven layers (M1 to M7), at 52,572 synthesized cells and ten SRAM macros.
 
 ![Routed isu_slice](doc/isu_slice_layout.png)
 
-The picture is the routed block of run 9 (182.9 x 290.5 um), drawn by
+The picture is the routed block of run 10 (182.9 x 290.5 um), drawn by
 `flow/draw_routing.tcl` and reduced by `make readme-picture`. The bank
 columns x, y, z and w stand west of centre, the constant banks under x and y,
 and the crossbar and operand registers fill the east third.
 
 ## Status
 
-The design is **not signed off**. The figures below come from run 9, the flow
-at commit 90e8ad1 (RTL as frozen at aa6e64a), and from the whole sign-off run
-on it with `signoff` 1.6d and `--record` (runs/signoff.csv). Every open item
-stands in `signoff/pending` with its figure, and `runs/` records each run that
-decided something.
+The design is **not signed off**. The figures below come from run 10, which
+`make signoff` built from a clean checkout at commit 0a19b5c (flow as at
+206ee0d, RTL as frozen at aa6e64a): synthesis, every layout stage, the GDS,
+the whole sign-off run with `signoff` 1.6d and `--record` (runs/signoff.csv),
+and the project's own checks. Every open item stands in `signoff/pending`
+with its figure, and `runs/` records each run that decided something.
+
+The run ended with SIGNOFF OPEN: 25 checks passed, and the two that did not
+are both listed as open.
 
 The block has no metal above M7, so the top level can join its supply only at
-the strap ends on the die edge. Since run 8 the drop is measured with feed
-points there alone, and the grid runs M7 straps from the north to the south
-edge and M6 straps from the west to the east edge, each near the 25% track
-limit. The 3% drop target cannot be met this way (specification, section
-"Power grid"), and it is listed as open.
+the strap ends on the die edge. The drop is measured with feed points there
+alone, and the grid runs M7 straps from the north to the south edge and M6
+straps from the west to the east edge, each near the 25% track limit. The 3%
+drop target cannot be met this way (specification, section "Power grid").
 
-Closed: setup and hold in both modes at every corner, the testbench (12 runs)
-and the crossing testbench of the AHB slave, coverage, mutants, gate-level
-simulation, equivalence, netlist structure, clock-domain crossings,
-placement, LVS, electrical limits, power, and the project's own checks of
-SLVT share, strap share, layers above M7, scan shift and unknown control
-outputs.
+Closed: setup and hold in both modes at every corner, clock tree and clock
+slew, the testbench (12 runs) and the crossing testbench of the AHB slave,
+coverage, mutants, gate-level simulation, equivalence, netlist structure,
+clock-domain crossings, placement, routing, LVS, electrical limits, power, and
+the project's own checks of SLVT share, strap share, layers above M7, scan
+shift, unknown control outputs, floorplan and clock skew.
 
-Open: the static drop (11.96% on VDD and 11.32% on VSS against 3%, worst at the SRAMs of column z), DRC (38 V1.S.3 markers and one
-V0.M1.AUX.3 marker in the sampled windows, from vias that the router places
-by rules that the technology LEF lacks), and the clock skew of the project's
-own check (69.5 ps against 50 ps), and the clock slew at TT on five flops of
-one gated branch (131.2 ps against 60 ps). The run ended with SIGNOFF FAIL:
-failed drc and clocks, open ir, 25 checks passed. The V1.S.3 and clock slew
-items were found in this run and were added to `signoff/pending` after it had
-read the list, so they count as failed and not as open.
+Open: the static drop (11.92% on VDD and 11.29% on VSS against 3%, worst at
+the SRAMs of column z), and DRC (34 V1.S.3 markers and 2 V0.M1.AUX.3 markers
+in the sampled windows, from vias that the router places by rules that the
+technology LEF lacks). Only 114 of the 570 DRC windows are checked in a run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, functional, OCV 5% | slack >= 0 | +41.8 ps (shift mode +8.84 ns) | sign-off, run 9 |
-| Hold at SS and FF | slack >= 0 | +24.0 ps at SS, +4.1 ps at FF (shift +250 ps at FF) | sign-off, run 9 |
+| Setup at SS, functional, OCV 5% | slack >= 0 | +40.9 ps (shift mode +8.94 ns) | sign-off, run 10 |
+| Hold at SS and FF | slack >= 0 | +22.0 ps at SS, +5.1 ps at FF (shift +224 ps at FF) | sign-off, run 10 |
 | Bundle-in to first operands-out | fixed, at most 9 cycles | 6 cycles in every run, spread 0 | sign-off bench |
 | Throughput | 30 operands per cycle | 30.00 | sign-off bench, workload run |
 | Registered result to operand register | one cycle | one cycle (PV two frames later) | `+test=forward` |
-| SLVT share of cells | at most 25% | 10.7% | `make check-vt`, run 9 |
-| Utilization after placement | 47% | 47.2% | run 9 placement report |
+| SLVT share of cells | at most 25% | 9.5% | `make check-vt`, run 10 |
+| Utilization after placement | 47% | 47.2% | run 10 placement report |
 | Aspect ratio, long edges west and east | about 1.6:1 | 1.60 (core 178.6 x 286.2 um) | floorplan report |
-| Static IR drop per rail, fed at the die edge | at most 3% | VDD 11.96% (83.7 mV), VSS 11.32% (79.3 mV) at worst, VDD 3.0% on average, at 90.9 mW (estimate: typical-only SRAM views) | sign-off, run 9 |
-| Strap share of M6 tracks | at most 25% | 20.5% | `make check-straps`, run 9 |
-| Strap share of M7 tracks | at most 25% | 22.7% | `make check-straps`, run 9 |
-| Shapes above M7 in the GDS | none | none | `make check-gds-layers`, run 9 |
+| Static IR drop per rail, fed at the die edge | at most 3% | VDD 11.92% (83.4 mV), VSS 11.29% (79.0 mV) at worst, VDD 3.0% on average, at 90.7 mW (estimate: typical-only SRAM views) | sign-off, run 10 |
+| Strap share of M6 tracks | at most 25% | 20.5% | `make check-straps`, run 10 |
+| Strap share of M7 tracks | at most 25% | 22.7% | `make check-straps`, run 10 |
+| Shapes above M7 in the GDS | none | none | `make check-gds-layers`, run 10 |
 | Macro area | at least 12,640 um2 | 12,640 | sign-off placement |
-| Clock skew and insertion, clk | reported | 69.5 ps skew, 286 ps mean at SS | `make check-clock`, run 9 |
+| Clock skew and insertion, clk | reported | 40.1 ps skew, 285 ps mean at SS (31.6 ps skew at FF) | `make check-clock`, run 10 |
 
 ## RTL freeze
 
@@ -93,9 +92,10 @@ module (`PYTHON_EXE`), Verilator and ImageMagick, and the ASAP7 platform under
 | `make signoff` | `make final`, the feed points from the grid (`make sources`), the whole sign-off run and the project's own target checks |
 | `make check-own-selftest`, `make check-selftest`, `make check-scan-selftest` | Each own check on a bad input, which it must fail |
 
-Stages are redone when the content of their inputs changes. A whole sign-off
-run takes about two and a half hours on this design (9,326 s for run 9 at
-`-j 10`).
+Stages are redone when the content of their inputs changes. From a clean checkout,
+`make signoff` takes about 1 h 45 min on 15 cores: about 12 minutes to the
+GDS with 10 router threads, and 5,160 s for the whole sign-off run at `-j 10`
+(run 10).
 
 ## Where things are
 
