@@ -133,10 +133,12 @@ follows.
      - From the chip supply to the strap ends at the block edge
      - 3% less the block's measured drop
 
-The block's measured figure is recorded in the README. As long as it exceeds
-3%, no share is left for the top level, and the block misses this target. The analysis counts 4 mW for each of the
-eight 256x128 macros and 2.5 mW for each of the two 256x64 macros, beside the
-cell power of the workload run.
+Sign-off measured 11.92% on VDD (83.4 mV) and 11.29% on VSS at worst in
+run 10, at the SRAMs of column z, with the feed at the strap ends alone. As
+long as the block's figure exceeds 3%, no share is left for the top level, and
+the block misses this target. The analysis counts 4 mW for each of the eight
+256x128 macros and 2.5 mW for each of the two 256x64 macros, beside the cell
+power of the workload run, so the figure is an estimate.
 
 Timing
 ------
