@@ -28,15 +28,17 @@ skew at SS: one copy stood 80 um from the clock gate of its branch, and its
 flop, u_issue.absolute[13], was clocked at 436 ps against a mean of 293 ps.
 
 The V1 blockage around the rails' via stacks grew from 30 to 40 nm, and the
-V1.S.3 markers stayed at 38 in a DRC-only pass on a trial layout of this run.
+V1.S.3 markers stayed at 38 in a DRC-only pass on a trial layout of this run
+(34 in the whole run below).
 The marker at (41.62, 152.80) shows why. The stack's M2 pad runs from
 x = 41.627 to 42.117 um, 2 nm past its outer cut, and the router's V1 on the
 next M2 track down sits 13 nm to the left of that cut and 27 nm below it,
 inside the blockage, so the router does not hold its cuts out of a V1
 blockage. With an M2 end cap of more than 5 nm the deck would count the stack's
-cut as capped and ask 27 nm instead of 30 nm. A trial that drew M2 to 8 nm past
-the outer cuts at both ends of every pad (22,779 stacks) failed global routing with an overflow
-near the bank columns, so the caps are not in this run.
+cut as capped and ask 27 nm instead of 30 nm. A trial that drew M2 to 8 nm
+past the outer cuts at both ends of every pad (22,779 stacks) failed global
+routing with an overflow near the bank columns, so the caps are not in this
+run.
 
 ``make signoff`` ran in a fresh clone at commit 0a19b5c, whose flow files are
 those of 206ee0d. It rebuilt synthesis, every layout stage and the GDS, wrote
@@ -108,7 +110,10 @@ insertion delay of 284.9 ps at SS.
      - SIGNOFF OPEN (drc, ir open)
 
 Not done in this run: the V1.S.3 and V0.M1.AUX.3 markers remain, and only the
-sampled windows (114 of 570) were checked. The drop stays four times its
+sampled windows (114 of 570) were checked. A DRC-only pass on the same layout
+with another draw of windows (``--seed 2``) found 25 V1.S.3 and 5
+V0.M1.AUX.3 markers, so both rules are broken across the die and not in one
+spot. The drop stays four times its
 target, for the reason that the specification gives under "Power grid". The
 hand-off views (``make handoff``) were written from this layout in the same
 clone, one corner per session.
