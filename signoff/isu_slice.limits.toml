@@ -83,3 +83,8 @@ max = 0
 [[goal]]
 figure = "macro_area_um2"
 min = 12640
+
+# Outline at RTL freeze: 47% utilization after placement
+[[goal]]
+figure = "die_area_um2"
+max = 53700
