@@ -21,6 +21,11 @@ EDGES = {
 }
 EDGE_LAYERS = {"west": "M4", "east": "M4", "north": "M5"}
 
+# East edge, north to south: per lane and slot, then the control outputs between the lanes
+SLOTS = ("x", "y", "z", "w", "t")
+SLOT_FIELDS = (("alu_opcode", 8), ("alu_operand", 96), ("res_data", 32))
+CONTROL_OUTPUTS = ("alu_valid", "alu_wave", "alu_quarter", "alu_illegal")
+
 failures = []
 
 
@@ -48,6 +53,52 @@ def lef_sizes(paths):
             if size and name:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
     return sizes
+
+
+def east_order(names):
+    def bus(name):
+        indexes = sorted(int(match.group(1)) for match in
+                         (re.fullmatch(re.escape(name) + r"\[(\d+)\]", other) for other in names) if match)
+        return [f"{name}[{index}]" for index in indexes] if indexes else [name]
+
+    order = []
+    for lane in (0, 1):
+        for slot in range(len(SLOTS)):
+            index = len(SLOTS) * lane + slot
+            for name, width in SLOT_FIELDS:
+                order += [f"{name}[{bit}]" for bit in range(width * index, width * (index + 1))]
+        if lane == 0:
+            for name in CONTROL_OUTPUTS:
+                order += bus(name)
+    return order
+
+
+def check_east_order(pins, die):
+    print("check_floorplan: east pin order")
+    east = sorted((pin for pin in pins if pin["x"] is not None and abs(pin["x"] - die[2]) < 0.2),
+                  key=lambda pin: (-pin["y"], pin["name"]))
+    names = [pin["name"] for pin in east]
+    expected = east_order(names)
+    missing = sorted(set(expected) - set(names))
+    extra = sorted(set(names) - set(expected))
+    if missing or extra:
+        fail(f"east edge pins differ from the ALU order: {len(missing)} missing, such as {missing[:3]}, "
+             f"{len(extra)} not in it, such as {extra[:3]}")
+        return
+    middle = names.index(CONTROL_OUTPUTS[0])
+    print(f"  {len(names)} pins from {names[0]} at y = {east[0]['y']:.3f} to {names[-1]} at "
+          f"y = {east[-1]['y']:.3f}, control outputs from y = {east[middle]['y']:.3f}")
+    for first, second in zip(east, east[1:]):
+        if abs(first["y"] - second["y"]) < 1e-6:
+            fail(f"east pins {first['name']} and {second['name']} share y = {first['y']:.3f}")
+    misses = [(index, name, want) for index, (name, want) in enumerate(zip(names, expected)) if name != want]
+    for index, name, want in misses[:3]:
+        fail(f"east pin order: pin {index + 1} from the north is {name} at y = {east[index]['y']:.3f}, "
+             f"where the ALU order wants {want}")
+    if len(misses) > 3:
+        fail(f"east pin order: {len(misses)} pins in all are out of place")
+    if not misses:
+        print("  every east pin is in the ALU's lane, slot and bit order")
 
 
 def read_def(path):
@@ -232,9 +283,7 @@ def main():
         else:
             counts[edge] += 1
     print("  " + ", ".join(f"{edge} {count}" for edge, count in counts.items()))
-    lanes = {pin["name"]: pin["y"] for pin in pins if pin["y"] is not None}
-    if "alu_opcode[0]" in lanes and "alu_opcode[40]" in lanes and lanes["alu_opcode[0]"] < lanes["alu_opcode[40]"]:
-        fail("lane 0 of the east edge lies south of lane 1")
+    check_east_order(pins, die)
 
     # Layers above M7
     print("check_floorplan: routing layers")
