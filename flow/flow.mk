@@ -164,6 +164,9 @@ check-selftest: $(RESULTS_DIR)/4_place.def $(TECH_FILES)
 	$(PYTHON) $(FLOW_ROOT)/tests/cases/make_cases.py --def $(RESULTS_DIR)/4_place.def --out $(SELFTEST_DIR)
 	! $(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $(SELFTEST_DIR)/flipped_bank.def \
 	  --tech-dir $(TECH_DIR) --settings $(FLOW_ROOT)/flow/settings.tcl
+	! $(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $(SELFTEST_DIR)/swapped_east_pins.def \
+	  --tech-dir $(TECH_DIR) --settings $(FLOW_ROOT)/flow/settings.tcl > $(SELFTEST_DIR)/swapped_east_pins.log
+	grep 'FAIL east pin order' $(SELFTEST_DIR)/swapped_east_pins.log
 	! $(PYTHON) $(FLOW_ROOT)/scripts/check_straps.py --def $(SELFTEST_DIR)/dense_straps.def \
 	  --lef $(TECH_DIR)/asap7_tech_7m.lef
 	! $(KLAYOUT_PYTHON) $(FLOW_ROOT)/scripts/check_gds_layers.py $(SELFTEST_DIR)/m8_shape.gds

@@ -16,6 +16,22 @@ def flipped_bank(placed_def, output):
     output.write_text(text)
 
 
+# Two neighbouring opcode bits of lane 0 slot x trade places on the east edge
+def swapped_east_pins(placed_def, output, first="alu_opcode[3]", second="alu_opcode[4]"):
+    text = Path(placed_def).read_text()
+    places = {}
+    for name in (first, second):
+        match = re.search(rf"^\s*- {re.escape(name)} \+ NET .*?\+ (?:FIXED|PLACED) (\( -?\d+ -?\d+ \))",
+                          text, re.MULTILINE | re.DOTALL)
+        if not match:
+            raise SystemExit(f"make_cases: no placed pin {name} in {placed_def}")
+        places[name] = match
+    low, high = sorted(places.values(), key=lambda match: match.start(1))
+    text = (text[:low.start(1)] + high.group(1) + text[low.end(1):high.start(1)] + low.group(1)
+            + text[high.end(1):])
+    output.write_text(text)
+
+
 # Straps every 2.16 um on M7, far over the share allowed
 def dense_straps(output):
     lines = ["VERSION 5.8 ;", "DESIGN dense ;", "UNITS DISTANCE MICRONS 1000 ;",
@@ -55,6 +71,8 @@ def main():
 
     flipped_bank(arguments.def_file, arguments.out / "flipped_bank.def")
     print(f"make_cases: {arguments.out / 'flipped_bank.def'} (bank x0 in R0)")
+    swapped_east_pins(arguments.def_file, arguments.out / "swapped_east_pins.def")
+    print(f"make_cases: {arguments.out / 'swapped_east_pins.def'} (alu_opcode[3] and alu_opcode[4] swapped)")
     dense_straps(arguments.out / "dense_straps.def")
     print(f"make_cases: {arguments.out / 'dense_straps.def'} (M7 pairs every 2.16 um)")
     m8_shape(arguments.out / "m8_shape.gds")
