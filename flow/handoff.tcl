@@ -23,11 +23,21 @@ set ::clock_tree_built 1
 extract_parasitics -ext_model_file $RCX_RULES
 write_spef $out_dir/isu_slice_$corner.spef
 read_spef $out_dir/isu_slice_$corner.spef
-read_sdc $SDC_FILE
-set_propagated_clock [all_clocks]
 
-# Drop the port drivers from the view, since the top level gives its own
-set_drive 0 [all_inputs]
+# Drop the port drivers from the timing view, since the top level gives its own
+# A driving cell cannot be unset once read, and it hides set_drive, so the view
+# reads a copy of the functional constraints without set_driving_cell.
+set work_dir $RESULTS_DIR/views
+file mkdir $work_dir
+set source [open $SDC_FILE]
+set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell\M}]
+close $source
+set view_sdc $work_dir/isu_slice_func_undriven_$corner.sdc
+set copy [open $view_sdc w]
+puts $copy [join $lines \n]
+close $copy
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 
 # Write the timing view, and the views that do not depend on the corner once
 write_timing_model -library_name isu_slice_$corner $out_dir/isu_slice_$corner.lib
