@@ -184,12 +184,15 @@ check-place: $(RESULTS_DIR)/4_place.odb
 readme-picture: $(REPORTS_DIR)/6_final.png
 	convert $(REPORTS_DIR)/6_final_small.png -resize 420x -colors 64 $(FLOW_ROOT)/doc/isu_slice_layout.png
 
-# Hand-off views: GDS, abstract LEF, netlist, SDC, and SPEF and Liberty for
-# each corner, each corner in a session of its own so that a view carries that
-# corner's delays alone
+# Hand-off views: GDS, abstract LEF, netlist, the SDC of both modes, and SPEF
+# and Liberty for each corner. Each corner runs in a session of its own so that
+# a view carries that corner's delays alone, and the SS session also writes the
+# views that do not depend on the corner.
 HANDOFF_DIR := $(RESULTS_DIR)/handoff
 HANDOFF_CORNERS := SS TT FF
-$(HANDOFF_DIR)/isu_slice_%.lib: $(foreach file,$(FLOW_COMMON) $(RESULTS_DIR)/6_final.odb $(FLOW_ROOT)/flow/handoff.tcl,$(call stamp,$(file)))
+SHIFT_SDC_FILE ?= $(FLOW_ROOT)/constraints/isu_slice_shift.sdc
+export SHIFT_SDC_FILE
+$(HANDOFF_DIR)/isu_slice_%.lib: $(foreach file,$(FLOW_COMMON) $(SHIFT_SDC_FILE) $(RESULTS_DIR)/6_final.odb $(FLOW_ROOT)/flow/handoff.tcl,$(call stamp,$(file)))
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
 	HANDOFF_CORNER=$* $(call PNR_LOGGED,$(LOG_DIR)/handoff_$*.log,$(FLOW_ROOT)/flow/handoff.tcl)
 

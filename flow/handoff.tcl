@@ -39,10 +39,19 @@ close $copy
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
-# Write the timing view, and the views that do not depend on the corner once
+# Write the timing view
 write_timing_model -library_name isu_slice_$corner $out_dir/isu_slice_$corner.lib
+
+# Write the views that do not depend on the corner once, and the constraints of
+# both modes as the block was closed, drivers included
 if {$corner eq "SS"} {
   write_abstract_lef $out_dir/isu_slice.lef
   write_verilog $out_dir/isu_slice.v
-  write_sdc $out_dir/isu_slice.sdc
+  setting SHIFT_SDC_FILE $ROOT_DIR/constraints/${DESIGN_NAME}_shift.sdc
+  foreach {mode sdc} [list func $SDC_FILE shift $SHIFT_SDC_FILE] {
+    set_mode $mode
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    write_sdc -mode $mode $out_dir/isu_slice_$mode.sdc
+  }
 }
