@@ -184,10 +184,10 @@ check-place: $(RESULTS_DIR)/4_place.odb
 readme-picture: $(REPORTS_DIR)/6_final.png
 	convert $(REPORTS_DIR)/6_final_small.png -resize 420x -colors 64 $(FLOW_ROOT)/doc/isu_slice_layout.png
 
-# Hand-off views: GDS, abstract LEF, netlist, the SDC of both modes, and SPEF
-# and Liberty for each corner. Each corner runs in a session of its own so that
-# a view carries that corner's delays alone, and the SS session also writes the
-# views that do not depend on the corner.
+# Hand-off views: GDS, abstract LEF, netlist, the SDC of both modes, the pin
+# list, and SPEF and Liberty for each corner. Each corner runs in a session of
+# its own so that a view carries that corner's delays alone, and the SS session
+# also writes the views that do not depend on the corner.
 HANDOFF_DIR := $(RESULTS_DIR)/handoff
 HANDOFF_CORNERS := SS TT FF
 SHIFT_SDC_FILE ?= $(FLOW_ROOT)/constraints/isu_slice_shift.sdc
@@ -196,6 +196,11 @@ $(HANDOFF_DIR)/isu_slice_%.lib: $(foreach file,$(FLOW_COMMON) $(SHIFT_SDC_FILE) 
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
 	HANDOFF_CORNER=$* $(call PNR_LOGGED,$(LOG_DIR)/handoff_$*.log,$(FLOW_ROOT)/flow/handoff.tcl)
 
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/isu_slice_$(corner).lib) $(FINAL_GDS)
+# List the pins from the routed DEF, and find each in the LEF of the SS session
+$(HANDOFF_DIR)/isu_slice_pins.csv: $(HANDOFF_DIR)/isu_slice_SS.lib \
+    $(foreach file,$(RESULTS_DIR)/6_final.def $(FLOW_ROOT)/flow/write_pins.py,$(call stamp,$(file)))
+	$(PYTHON) $(FLOW_ROOT)/flow/write_pins.py --def $(RESULTS_DIR)/6_final.def --lef $(HANDOFF_DIR)/isu_slice.lef --out $@
+
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/isu_slice_$(corner).lib) $(HANDOFF_DIR)/isu_slice_pins.csv $(FINAL_GDS)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/isu_slice.gds
 	@ls -l $(HANDOFF_DIR)
