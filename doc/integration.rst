@@ -13,7 +13,8 @@ Outline and pins
 The block is a rectangle of 182.9 x 290.5 um (core 178.6 x 286.2 um), with its long edges west and
 east. It uses the metal layers M1 to M7 and has no shape above M7. The signal
 pins on the west and east edges are on M4, and those on the north edge on M5.
-The LEF view gives the exact outline and the position of every pin.
+The LEF view gives the exact outline and the position of every pin, and the
+pin list gives the same positions as a table.
 
 .. list-table::
    :header-rows: 1
@@ -226,33 +227,60 @@ operation.
 Views
 -----
 
-The Makefile builds every view from the routed database.
+``make handoff`` builds every view from the routed database and writes it to
+``build/isu_slice/handoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Contents
    * - GDS
+     - ``isu_slice.gds``
      - Merged layout of the block on M1 to M7
    * - LEF
-     - Outline, pins, M7 supply straps and obstructions
+     - ``isu_slice.lef``
+     - Outline, signal pins, obstructions, and the ``VDD`` and ``VSS`` pins
+       on the M7 straps and at the ends of the M6 straps
    * - Liberty
-     - One timing model for each corner: SS 0.63 V 100 C, FF 0.77 V 0 C and
-       TT 0.7 V 25 C
+     - ``isu_slice_SS.lib``, ``isu_slice_TT.lib``, ``isu_slice_FF.lib``
+     - One timing model for each corner: SS 0.63 V 100 C, TT 0.7 V 25 C and
+       FF 0.77 V 0 C
    * - Netlist
+     - ``isu_slice.v``
      - Verilog of the routed block, with scan
    * - SPEF
+     - ``isu_slice_SS.spef``, ``isu_slice_TT.spef``, ``isu_slice_FF.spef``
      - Parasitics of the routed block, from the single extraction set of the
        kit, which serves every corner
    * - SDC
-     - Constraints of the functional and shift modes
+     - ``isu_slice_func.sdc``, ``isu_slice_shift.sdc``
+     - Constraints of the functional and shift modes, as the block was closed
+   * - Pin list
+     - ``isu_slice_pins.csv``
+     - Name, edge, layer and centre (x and y in um) of every signal pin and
+       of every supply pin at a strap end
 
 The Liberty arcs count from the ``clk`` and ``hclk`` pins and include the
-block's own clock tree. They carry no driving cell on those pins, so you time
-your clock drivers at the top. The SRAM macros inside have a typical-only
-model, so the block's figures that rest on it, and the arcs through it, are
-estimates.
+block's own clock tree and its extracted wires. Each model is written in a
+session that loads its own corner alone, from the functional constraints
+without their driving cells. No driver is counted on ``clk``, ``hclk`` or any
+other input, so you time your clock drivers at the top. The models leave out
+the exceptions that name an end point, which are those between ``clk`` and
+``hclk`` and the bound from ``hresetn`` to the core, so their checks on those
+paths can be tighter than the block's own timing. The SRAM macros inside have
+a typical-only model, so the block's figures that rest on it, and the arcs
+through it, are estimates.
+
+The SDC views keep the driving cell and load of every port. Their input and
+output delays refer to the register nearest the mean clock arrival of the
+routed tree at SS (``-reference_pin``), as the outside delays in section
+"Timing" do.
+
+The pin list is written from the routed DEF, and every row in it is found in
+the LEF on the same layer. Its supply rows are the strap ends where you join
+the grid, M7 at the north and south edges and M6 at the west and east edges.
 
 Open items
 ----------

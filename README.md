@@ -88,7 +88,7 @@ module (`PYTHON_EXE`), Verilator and ImageMagick, and the ASAP7 platform under
 | `make sim` | The twelve testbench runs in the simulator |
 | `make crossing-sim`, `make crossing-selftest` | The AHB slave alone against resets, with synchronizers that pass a change one edge late at random; the self-test must fail with 3 ns resets |
 | `make final` | Every stage from synthesis to the routed, filled and streamed GDS |
-| `make handoff` | GDS, abstract LEF, netlist, SDC, and SPEF and Liberty for SS, TT and FF |
+| `make handoff` | GDS, abstract LEF, netlist, the SDC of both modes, the pin list, and SPEF and Liberty for SS, TT and FF |
 | `make signoff` | `make final`, the feed points from the grid (`make sources`), the whole sign-off run and the project's own target checks |
 | `make check-own-selftest`, `make check-selftest`, `make check-scan-selftest` | Each own check on a bad input, which it must fail |
 
