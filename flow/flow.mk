@@ -23,7 +23,7 @@ KLAYOUT ?= klayout
 TIME_CMD ?= /usr/bin/time -f '%e s wall, %U s user, %M kB peak'
 export TECH_DIR RESULTS_DIR REPORTS_DIR SYNTH_NETLIST SDC_FILE CORE_CELL_AREA PYTHON
 
-.PHONY: sources handoff readme-picture route-repair check-place tech floorplan pdn scan stitch place cts route final check-scan check-scan-selftest place-picture check-floorplan check-straps check-gds-layers check-selftest FORCE
+.PHONY: sources handoff readme-picture route-repair check-place tech floorplan pdn scan stitch place cts route final check-scan check-scan-selftest place-picture overview-picture check-floorplan check-straps check-gds-layers check-selftest FORCE
 
 # Content stamps
 # A stamp is rewritten only when the sum of its file changes, so that a stage
@@ -117,6 +117,14 @@ $(REPORTS_DIR)/6_final.png: $(foreach file,$(RESULTS_DIR)/6_final.def $(FLOW_ROO
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_splash -exit $(FLOW_ROOT)/flow/draw_routing.tcl \
 	  > $(LOG_DIR)/6_final_picture.log 2>&1
 
+# Overview picture of the SRAMs, the units and the supply straps
+OVERVIEW_INPUTS := $(RESULTS_DIR)/6_final.def $(addprefix $(FLOW_ROOT)/flow/,draw_overview.py settings.tcl)
+$(REPORTS_DIR)/6_overview.png $(REPORTS_DIR)/6_overview_small.png &: $(foreach file,$(OVERVIEW_INPUTS),$(call stamp,$(file)))
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	$(KLAYOUT_PYTHON) $(FLOW_ROOT)/flow/draw_overview.py --def $(RESULTS_DIR)/6_final.def --lef $(CELL_LEF) \
+	  --settings $(FLOW_ROOT)/flow/settings.tcl --out $(REPORTS_DIR)/6_overview.png \
+	  --small $(REPORTS_DIR)/6_overview_small.png 2>&1 | tee $(LOG_DIR)/6_overview.log; exit $${PIPESTATUS[0]}
+
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 pdn: $(RESULTS_DIR)/3_pdn.odb
 scan: $(RESULTS_DIR)/3_scan.odb
@@ -127,6 +135,7 @@ route-repair: $(RESULTS_DIR)/5_3_repair.odb
 final: $(RESULTS_DIR)/6_final.odb $(FINAL_GDS) $(REPORTS_DIR)/6_final.png
 place: $(RESULTS_DIR)/4_place.odb $(REPORTS_DIR)/4_place.png
 place-picture: $(REPORTS_DIR)/4_place.png
+overview-picture: $(REPORTS_DIR)/6_overview.png
 
 # Own checks
 
