@@ -189,9 +189,13 @@ check-place: $(RESULTS_DIR)/4_place.odb
 	@! grep -E 'STA-03[0-9][0-9].*(not found|does nothing)' $(LOG_DIR)/4_place.log $(LOG_DIR)/check_place.log \
 	  || { echo "check-place: a constraint matches nothing"; exit 1; }
 
-# Commit the small routing picture with the figures it goes with
-readme-picture: $(REPORTS_DIR)/6_final.png
-	convert $(REPORTS_DIR)/6_final_small.png -resize 420x -colors 64 $(FLOW_ROOT)/doc/isu_slice_layout.png
+# Commit the small overview picture with the figures it goes with
+# doc/isu_slice_layout.png is generated. flow/draw_overview.py draws it from the
+# final DEF, and the palette is cut to 96 colours without dithering to keep the
+# file small. The dates are stripped, so that an unchanged picture stays the
+# same file.
+readme-picture: $(REPORTS_DIR)/6_overview_small.png
+	convert $< +dither -colors 96 -strip $(FLOW_ROOT)/doc/isu_slice_layout.png
 
 # Hand-off views: GDS, abstract LEF, netlist, the SDC of both modes, the pin
 # list, and SPEF and Liberty for each corner. Each corner runs in a session of

@@ -10,12 +10,14 @@ edge gives software the register bases, illegal-bundle counters and debug
 reads. The block is built for 1.0 GHz in ASAP7 with the metal stack cut to
 seven layers (M1 to M7), at 52,572 synthesized cells and ten SRAM macros.
 
-![Routed isu_slice](doc/isu_slice_layout.png)
+![Layout of isu_slice](doc/isu_slice_layout.png)
 
-The picture is the routed block of run 10 (182.9 x 290.5 um), drawn by
-`flow/draw_routing.tcl` and reduced by `make readme-picture`. The bank
-columns x, y, z and w stand west of centre, the constant banks under x and y,
-and the crossbar and operand registers fill the east third.
+The picture shows the routed block of run 10 (182.9 x 290.5 um), drawn from
+its final DEF by `flow/draw_overview.py` through `make readme-picture`. The
+dark boxes are the SRAMs. The bank columns x, y, z and w stand west of centre
+with quarter pair 0 above pair 1, and the constant banks (c) sit under x and
+y. Each standard cell is coloured by the unit whose registers it feeds, and the
+thin red and grey lines are the M7 and M6 supply straps.
 
 ## Status
 
@@ -79,8 +81,8 @@ The project needs the machine's tools on `PATH`: the sign-off command
 `signoff`, the team's synthesis, place-and-route, simulation and equivalence
 tools (named, with their versions and the step each runs, in
 [tools/README.rst](tools/README.rst)), OpenROAD, KLayout with its Python
-module (`PYTHON_EXE`), Verilator and ImageMagick, and the ASAP7 platform under
-`$FLOW_HOME`.
+module and numpy (`PYTHON_EXE`), Verilator and ImageMagick, and the ASAP7
+platform under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
