@@ -14,6 +14,3 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 save_image -resolution 0.1 $REPORTS_DIR/6_final.png
-
-# Draw a small copy for the README
-save_image -resolution 0.3 $REPORTS_DIR/6_final_small.png
