@@ -93,6 +93,7 @@ platform under `$FLOW_HOME`.
 | `make handoff` | GDS, abstract LEF, netlist, the SDC of both modes, the pin list, and SPEF and Liberty for SS, TT and FF |
 | `make signoff` | `make final`, the feed points from the grid (`make sources`), the whole sign-off run and the project's own target checks |
 | `make check-own-selftest`, `make check-selftest`, `make check-scan-selftest` | Each own check on a bad input, which it must fail |
+| `make check-abstract`, `make check-abstract-selftest` | After `make handoff`, the port slacks of each corner's Liberty view against the routed block; the self-test times the SS view at FF, which must fail |
 
 Stages are redone when the content of their inputs changes. From a clean checkout,
 `make signoff` takes about 1 h 45 min on 15 cores: about 12 minutes to the
