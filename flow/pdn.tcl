@@ -17,13 +17,20 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Define the core grid: rails and M7 straps from edge to edge
+# Define the core grid: M1 and M2 rails and M7 straps from edge to edge
+#
+# The M2 rail lies on the M1 rail and joins it along its length, as in the
+# kit's own grids. A stack that starts on a short M2 pad instead leaves the
+# pad's end 2 nm past its V1 cut, and the deck then wants 30 nm from that cut
+# to the router's V1 cuts, which the technology LEF does not tell the router.
 define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $PDN_RAIL_WIDTH -followpins
+add_pdn_stripe -grid core -layer M2 -width $PDN_RAIL_WIDTH -followpins
 add_pdn_stripe -grid core -layer M7 -width $PDN_M7_WIDTH -spacing $PDN_M7_SPACING \
   -pitch $PDN_M7_PITCH -offset $PDN_M7_OFFSET -snap_to_grid -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
 # A pitch on the cuts keeps the V6 cuts 45 nm apart, as the deck needs.
-add_pdn_connect -grid core -layers {M1 M7} -min_width_layers {M2 M3 M4 M5 M6} -cut_pitch $PDN_CUT_PITCH
+add_pdn_connect -grid core -layers {M2 M7} -min_width_layers {M3 M4 M5 M6} -cut_pitch $PDN_CUT_PITCH
 
 pdngen -failed_via_report $REPORTS_DIR/3_pdn_failed_vias.rpt
 
@@ -86,82 +93,89 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Lay the straps, their vias and their edge pins
+# Lay the M7 edge straps and their pins
+#
+# The top level joins the block on M7 alone. At the north and south edges it
+# takes the ends of the M7 straps; at the west and east edges, where the
+# sequencer and the ALU abut, it takes an M7 strap of each net in the die
+# margin, which every M6 strap of that net joins. Each edge strap carries one
+# pin along its whole length.
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set pin_length [expr {round(1.0 * $dbu)}]
+set edge_width [expr {round($PDN_M7_WIDTH * $dbu)}]
+set edge_gap [expr {round($PDN_EDGE_GAP * $dbu)}]
+set edge_inset [expr {round($PDN_EDGE_INSET * $dbu)}]
+set west_x [expr {[$die xMin] + $edge_inset}]
+set east_x [expr {[$die xMax] - $edge_inset - $edge_width}]
+set edge_straps(VDD) [list [list $west_x [expr {$west_x + $edge_width}]] \
+  [list [expr {$east_x - $edge_width - $edge_gap}] [expr {$east_x - $edge_gap}]]]
+set edge_straps(VSS) [list [list [expr {$west_x + $edge_width + $edge_gap}] [expr {$west_x + 2 * $edge_width + $edge_gap}]] \
+  [list $east_x [expr {$east_x + $edge_width}]]]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
   set bterm [lindex [$net getBTerms] 0]
+  foreach strap $edge_straps($net_name) {
+    lassign $strap sx1 sx2
+    foreach other $m7_straps(VDD) {
+      lassign $other ox1 ox2
+      if {$sx1 < $ox2 + $edge_gap && $ox1 < $sx2 + $edge_gap} {
+        error "the $net_name edge strap at [expr {$sx1 / $dbu}] um comes too close to an M7 strap"
+      }
+    }
+    foreach other $m7_straps(VSS) {
+      lassign $other ox1 ox2
+      if {$sx1 < $ox2 + $edge_gap && $ox1 < $sx2 + $edge_gap} {
+        error "the $net_name edge strap at [expr {$sx1 / $dbu}] um comes too close to an M7 strap"
+      }
+    }
+    odb::dbSBox_create $swire $m7 $sx1 [$die yMin] $sx2 [$die yMax] STRIPE
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $m7 $sx1 [$die yMin] $sx2 [$die yMax]
+    $pin setPlacementStatus FIRM
+    lappend m7_straps($net_name) $strap
+  }
+}
+
+# Lay the M6 straps and their vias to M7
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
   set straps 0
   set vias 0
   for {set y $start_y($net_name)} {$y + $half_width < [$core yMax]} {incr y $strap_pitch} {
     set low [expr {$y - $half_width}]
     set high [expr {$y + $half_width}]
-    set x1 [$die xMin]
-    set x2 [$die xMax]
-    odb::dbSBox_create $swire $m6 $x1 $low $x2 $high STRIPE
+    odb::dbSBox_create $swire $m6 [$die xMin] $low [$die xMax] $high STRIPE
     incr straps
     foreach strap $m7_straps($net_name) {
       lassign $strap sx1 sx2
       odb::dbSBox_create $swire $row_via [expr {($sx1 + $sx2) / 2}] $y STRIPE
       incr vias
     }
-    foreach edge [list $x1 $x2] {
-      set pin [odb::dbBPin_create $bterm]
-      set pin_x1 [expr {$edge == $x1 ? $x1 : $x2 - $pin_length}]
-      odb::dbBox_create $pin $m6 $pin_x1 $low [expr {$pin_x1 + $pin_length}] $high
-      $pin setPlacementStatus FIRM
-    }
   }
   puts "$net_name: $straps M6 straps, $vias vias to M7"
 }
 
-# Join the SRAM supply stripes to the M6 straps above them
+# Join every SRAM supply stripe to the M6 straps
 #
 # The grid generator runs again, on the wires laid so far, with only the
-# macros' connections. The wide-cut via rules leave the end cuts of a long via
-# without M5 enclosure, so short vias of four cuts are used.
+# macros' grids. M5 stripes across each macro take every M4 supply stripe of
+# their net, so that the macro's current enters along its whole height and not
+# only where an M6 strap lies over an M4 stripe of its own net.
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -existing -name laid
 foreach master_name $MACRO_MASTERS {
   define_pdn_grid -name $master_name -macro -cells $master_name -voltage_domains CORE \
     -halo "$MACRO_HALO $MACRO_HALO $MACRO_HALO $MACRO_HALO"
-  add_pdn_connect -grid $master_name -layers {M4 M6} -cut_pitch $PDN_CUT_PITCH -max_columns 4 \
-    -dont_use_vias {.*widePWR.*}
+  add_pdn_stripe -grid $master_name -layer M5 -width $PDN_SRAM_M5_WIDTH -spacing $PDN_SRAM_M5_SPACING \
+    -pitch $PDN_SRAM_M5_PITCH -offset $PDN_SRAM_M5_OFFSET -starts_with POWER
+  add_pdn_connect -grid $master_name -layers {M4 M5} -cut_pitch $PDN_CUT_PITCH -dont_use_vias {.*widePWR.*}
+  add_pdn_connect -grid $master_name -layers {M5 M6} -cut_pitch $PDN_CUT_PITCH -dont_use_vias {.*widePWR.*}
 }
 pdngen -failed_via_report $REPORTS_DIR/3_pdn_failed_sram_vias.rpt
 global_connect
-
-# Keep the router's V1 cuts off the rails' via stacks
-#
-# The deck wants 30 nm between the corners of two V1 cuts without an M2 end
-# cap, which the technology LEF does not give the router. A V1 blockage 40 nm
-# around each stack's cuts holds most of the router's cuts off. The router still
-# puts a few cuts inside it, 29.9 nm from a stack's corner, at 30 nm and at
-# 40 nm alike, and the deck finds those.
-set v1 [$tech findLayer V1]
-set margin [expr {round(0.040 * $dbu)}]
-set blockages 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        continue
-      }
-      set via [$box getBlockVia]
-      if {$via eq "NULL" || [$via getBottomLayer] ne $m1} {
-        continue
-      }
-      odb::dbObstruction_create $block $v1 [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
-      incr blockages
-    }
-  }
-}
-puts "V1 blockages around $blockages rail stacks"
 
 # Check that every supply pin reaches the straps
 check_power_grid -net VDD

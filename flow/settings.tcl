@@ -108,12 +108,13 @@ set PIN_STEP_SIDE 0.192
 set PIN_STEP_TOP 0.192
 
 # Power grid
-# The top level can join the block only at its edges, since no layer lies
-# above M7: the M7 straps at the north and south edges and the M6 straps at
-# the west and east edges. Both layers therefore run edge to edge, over the
-# SRAMs too, and are sized close to the 25% track limit.
+# The top level can join the block only on M7 at its edges, since no layer
+# lies above M7: the M7 straps at the north and south edges and an M7 edge
+# strap of each net at the west and east edges, which every M6 strap joins.
+# Both layers therefore run edge to edge, over the SRAMs too, and are sized
+# close to the 25% track limit.
 # The M6 straps are laid by the grid script and not by the grid generator,
-# which finds no room for the other net's M1 to M7 stacks beside them. Each
+# which finds no room for the other net's M2 to M7 stacks beside them. Each
 # is centred on a rail of its own net, so that those stacks keep 0.099 um
 # from it.
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
@@ -122,12 +123,20 @@ set PDN_RAIL_WIDTH 0.018
 set PDN_M7_WIDTH 0.544
 set PDN_M7_SPACING 0.544
 set PDN_M7_PITCH 6.08
-set PDN_M7_OFFSET 2.16
+set PDN_M7_OFFSET 0.63
 set PDN_CUT_PITCH 0.078
 set PDN_M6_WIDTH 0.288
 set PDN_M6_PITCH 4.32
 set PDN_M6_FIRST_VDD 2.43
 set PDN_M6_VSS_OFFSET 2.43
+# M7 edge straps in the west and east die margins
+set PDN_EDGE_INSET 0.2
+set PDN_EDGE_GAP 0.144
+# M5 stripes over the SRAMs, from the macro's edge
+set PDN_SRAM_M5_WIDTH 0.12
+set PDN_SRAM_M5_SPACING 2.04
+set PDN_SRAM_M5_PITCH 4.32
+set PDN_SRAM_M5_OFFSET 1.0
 
 # Scan
 # Every DFFHQN flop becomes the SDFH of its size, which also has only QN, so
