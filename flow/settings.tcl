@@ -194,7 +194,7 @@ set SRAM_CLOCK_PIN clk
 set SRAM_CLOCK_BUFFER BUFx8_ASAP7_75t_SL
 set SRAM_CLOCK_LEAD 60
 set CTS_TAP_TOLERANCE 10
-set HOLD_SLACK_MARGIN 8
+set HOLD_SLACK_MARGIN 15
 set CTS_MAX_SKEW 30
 # Largest span of the registers on one leaf (um)
 set CTS_LEAF_SPAN 40
@@ -217,8 +217,11 @@ set ROUTE_MAX_HOLD_MISS 20
 
 # Repair on the routed database
 # Rounds of repair on extracted parasitics, each routed and extracted again.
+# The hold margin leaves 10 ps at the fast corner in sign-off, which reads
+# hold about 2.5 ps worse than the router does, since the top level's flat
+# timing reads a block's hold 4 to 6 ps worse than the block alone.
 set ROUTED_REPAIR_ROUNDS 3
-set ROUTED_HOLD_MARGIN 5
+set ROUTED_HOLD_MARGIN 15
 
 # Finishing
 set FILL_CELLS {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
