@@ -34,8 +34,10 @@ if {[worst_slack -max -corner slow] < -$ROUTE_MAX_SETUP_MISS || [worst_slack -mi
   error "route: timing after global routing is too far off to route in detail"
 }
 
-# Route in detail on M1 to M7
-detailed_route -output_drc $REPORTS_DIR/5_2_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $MAX_ROUTING_LAYER
+# Route in detail on M2 to M7
+# The router keeps off M1, as in the kit's own flow: its M1 patches beside a
+# cell's V0 widen the M1 there, which the deck forbids (V0.M1.AUX.3).
+detailed_route -output_drc $REPORTS_DIR/5_2_route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
 check_antennas -report_file $REPORTS_DIR/5_2_route_antenna.rpt
 
 report_stage 5_2_route

@@ -24,7 +24,7 @@ if {[info procs pnr_repair_routed] ne ""} {
   detailed_placement
   global_route -start_incremental
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M1 -top_routing_layer $MAX_ROUTING_LAYER
+  detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
   extract_parasitics -for_timing -ext_model_file $RCX_RULES
 }
 
