@@ -9,7 +9,7 @@ proc pnr_after_constraints {} {
 proc pnr_repair_routed {} {
   repair_routed_timing -rounds $::ROUTED_REPAIR_ROUNDS -hold_margin $::ROUTED_HOLD_MARGIN \
     -extract_args [list -ext_model_file $::RCX_RULES] \
-    -route_args [list -bottom_routing_layer M1 -top_routing_layer $::MAX_ROUTING_LAYER]
+    -route_args [list -bottom_routing_layer $::MIN_ROUTING_LAYER -top_routing_layer $::MAX_ROUTING_LAYER]
 }
 
 # Even out the clock trees
