@@ -12,14 +12,31 @@ set_wire_rc -clock -layer $CTS_WIRE_LAYER
 
 # Take the SRAM clock pins off the net before the trees are built
 # The builder would else put the SRAMs on a macro tree of their own, clocked
-# far from their registers.
+# far from their registers. Where a clock gate drives the SRAM, the gate's
+# clock pin is taken instead, and the gate is sized up for the SRAM's 25 fF
+# clock pin, on which the smallest gate gave 190 ps of slew.
+proc clock_gate_of {pin} {
+  foreach other [[$pin getNet] getITerms] {
+    if {[$other isOutputSignal] && [regexp $::SCAN_GATE_PATTERN [[[$other getInst] getMaster] getName]]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $MACRO_MASTERS [[$inst getMaster] getName]] < 0} {
     continue
   }
-  set pin [$inst findITerm $SRAM_CLOCK_PIN]
-  lappend sram_clocks $pin [$pin getNet]
+  set sram_pin [$inst findITerm $SRAM_CLOCK_PIN]
+  set pin $sram_pin
+  set gate [clock_gate_of $sram_pin]
+  if {$gate ne ""} {
+    $gate swapMaster [$db findMaster $SRAM_GATE_CELL]
+    set pin [$gate findITerm $SCAN_GATE_CLOCK_PIN]
+  }
+  lappend sram_clocks $pin [$pin getNet] "[$inst getName]/$SRAM_CLOCK_PIN"
   $pin disconnect
 }
 
@@ -121,7 +138,9 @@ foreach net [$block getNets] {
 # The SRAM is to be clocked SRAM_CLOCK_LEAD before the mean register, which
 # covers most of its hold time on its inputs and costs their setup as much.
 # The tap is the nearest tree net within CTS_TAP_TOLERANCE of that latency,
-# or failing one, the nearest net of the closest latency.
+# or failing one, the nearest net of the closest latency. Only nets within
+# SRAM_TAP_REACH of the SRAM are taken: an early net farther off, such as the
+# root, brings a wire of up to 165 um that makes the SRAM later, not earlier.
 proc sram_clock {pin} {
   set port [lindex [[$pin getNet] getBTerms] 0]
   foreach candidate [all_clocks] {
@@ -134,12 +153,15 @@ proc sram_clock {pin} {
   error "cts: the clock pin of [[$pin getInst] getName] is not on a clock port's net"
 }
 
-proc nearest_tap {clock target x y} {
+proc nearest_tap {clock target x y {reach ""}} {
   set best ""
   set best_cost ""
+  if {$reach eq ""} {
+    set reach [expr {$::SRAM_TAP_REACH * $::dbu}]
+  }
   foreach tap $::taps {
     lassign $tap net tap_clock tap_latency tap_x tap_y
-    if {$tap_clock ne $clock} {
+    if {$tap_clock ne $clock || abs($tap_x - $x) + abs($tap_y - $y) > $reach} {
       continue
     }
     set miss [expr {abs($tap_latency - $target)}]
@@ -149,13 +171,16 @@ proc nearest_tap {clock target x y} {
       set best_cost $cost
     }
   }
+  if {$best eq ""} {
+    return [nearest_tap $clock $target $x $y 1e12]
+  }
   return $best
 }
 
 set buffer_master [$db findMaster $SRAM_CLOCK_BUFFER]
 set srams {}
 set index 0
-foreach {pin old_net} $sram_clocks {
+foreach {pin old_net sram_pin} $sram_clocks {
   $pin connect $old_net
   set clock [sram_clock $pin]
   $pin disconnect
@@ -166,18 +191,18 @@ foreach {pin old_net} $sram_clocks {
   $buffer_net setSigType CLOCK
   [$buffer findITerm Y] connect $buffer_net
   $pin connect $buffer_net
-  lappend srams [list $pin $buffer $clock $target $pin_x $pin_y]
+  lappend srams [list $pin $buffer $clock $target $pin_x $pin_y $sram_pin]
   incr index
 }
 
 # Tap each SRAM, then tap again less the delay that its branch added
 foreach round {1 2} {
   foreach sram $srams {
-    lassign $sram pin buffer clock target pin_x pin_y
+    lassign $sram pin buffer clock target pin_x pin_y sram_pin
     set input [$buffer findITerm A]
     set aim $target
     if {$round == 2} {
-      set aim [expr {$target - [latency "[[$pin getInst] getName]/$SRAM_CLOCK_PIN"] + $tap_latency_of($buffer)}]
+      set aim [expr {$target - [latency $sram_pin] + $tap_latency_of($buffer)}]
       $input disconnect
     }
     lassign [nearest_tap $clock $aim $pin_x $pin_y] net tap_clock tap_latency x y
@@ -192,10 +217,10 @@ foreach round {1 2} {
 
 set report [open $REPORTS_DIR/5_cts_sram_taps.rpt w]
 foreach sram $srams {
-  lassign $sram pin buffer clock target
+  lassign $sram pin buffer clock target pin_x pin_y sram_pin
   set net [[$buffer findITerm A] getNet]
-  puts $report [format "%-20s %-6s tap %-28s target %6.1f ps, SRAM clock %6.1f ps" [[$pin getInst] getName] $clock \
-    [$net getName] $target [latency "[[$pin getInst] getName]/$SRAM_CLOCK_PIN"]]
+  puts $report [format "%-20s %-6s tap %-28s target %6.1f ps, SRAM clock %6.1f ps" [file dirname $sram_pin] $clock \
+    [$net getName] $target [latency $sram_pin]]
 }
 close $report
 

@@ -229,6 +229,7 @@ module isu_slice (
   // Register banks
   isu_sram_256x128 u_bank_x_0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (bank_enable[0]),
     .write_enable (bank_write[0]),
     .address      (bank_address[7:0]),
@@ -238,6 +239,7 @@ module isu_slice (
 
   isu_sram_256x128 u_bank_y_0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (bank_enable[1]),
     .write_enable (bank_write[1]),
     .address      (bank_address[15:8]),
@@ -247,6 +249,7 @@ module isu_slice (
 
   isu_sram_256x128 u_bank_z_0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (bank_enable[2]),
     .write_enable (bank_write[2]),
     .address      (bank_address[23:16]),
@@ -256,6 +259,7 @@ module isu_slice (
 
   isu_sram_256x128 u_bank_w_0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (bank_enable[3]),
     .write_enable (bank_write[3]),
     .address      (bank_address[31:24]),
@@ -265,6 +269,7 @@ module isu_slice (
 
   isu_sram_256x128 u_bank_x_1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (bank_enable[4]),
     .write_enable (bank_write[4]),
     .address      (bank_address[39:32]),
@@ -274,6 +279,7 @@ module isu_slice (
 
   isu_sram_256x128 u_bank_y_1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (bank_enable[5]),
     .write_enable (bank_write[5]),
     .address      (bank_address[47:40]),
@@ -283,6 +289,7 @@ module isu_slice (
 
   isu_sram_256x128 u_bank_z_1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (bank_enable[6]),
     .write_enable (bank_write[6]),
     .address      (bank_address[55:48]),
@@ -292,6 +299,7 @@ module isu_slice (
 
   isu_sram_256x128 u_bank_w_1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (bank_enable[7]),
     .write_enable (bank_write[7]),
     .address      (bank_address[63:56]),
@@ -302,6 +310,7 @@ module isu_slice (
   // Constant banks
   isu_sram_256x64 u_const_xy (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (const_enable[0]),
     .write_enable (const_write[0]),
     .address      (const_address[7:0]),
@@ -311,6 +320,7 @@ module isu_slice (
 
   isu_sram_256x64 u_const_zw (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (const_enable[1]),
     .write_enable (const_write[1]),
     .address      (const_address[15:8]),
