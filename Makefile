@@ -30,9 +30,9 @@ ci: ci-signoff ci-crossing ci-flow
 ci-crossing: crossing-sim crossing-selftest
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
 
-ci-flow: place check-place check-floorplan equiv early
+ci-flow: place check-place check-floorplan check-selftest equiv early
 
 early: $(RESULTS_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD_DIR)/signoff/early
