@@ -107,15 +107,35 @@ outputs serve both lanes and sit between the two halves.
 Supply
 ------
 
-The supply pins are the ends of the VDD and VSS straps at the die edge. The
-M7 straps run north to south in pairs of 0.544 um straps every 6.08 um and end
-at the north and south edges. The M6 straps run west to east in pairs of
-0.288 um straps every 4.32 um and end at the west and east edges, each with
-a pin 1 um long. You join the block there: abut your own M7 straps to the
-block's at the north and south edges, and your M6 straps to the block's at
-the west and east edges. No layer lies above M7, so the top level cannot
-reach the straps along their length, and the block's drop figure is measured
-with feed points at these strap ends only.
+The supply pins are all on M7. The M7 straps run north to south in pairs of
+0.544 um straps every 6.08 um, and each ends at the north and south edges in
+a pin. In the west and east die margins an M7 edge strap of each net runs the
+full height of the block, and each is one pin along its whole length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge strap
+     - x (um)
+   * - West, VDD
+     - 0.200 to 0.744
+   * - West, VSS
+     - 0.888 to 1.432
+   * - East, VDD
+     - 181.466 to 182.010
+   * - East, VSS
+     - 182.154 to 182.698
+
+Every M6 strap of the block runs from the west to the east edge and joins the
+edge strap of its net at both ends, so the edge straps carry the current of
+the M6 straps. You join the block on M7 alone. At the north and south edges,
+abut your own M7 straps to the strap ends. At the west and east edges, lay an
+M7 strap of each net over the block's edge strap, along its whole length, and
+feed it from the grid of your own beside the block, where the sequencer and
+the ALU abut. No layer lies above M7, so you cannot reach the straps inside
+the block, and the block's drop figure is measured with feed points at the
+M7 strap ends and along the edge straps where the M6 straps meet them
+(``signoff/isu_slice.sources.toml``, generated from the grid).
 
 The limit of 3% per rail applies to the whole path from the chip supply to a
 cell, and the drops of the two levels add. It is shared between the levels as
@@ -242,7 +262,7 @@ Views
    * - LEF
      - ``isu_slice.lef``
      - Outline, signal pins, obstructions, and the ``VDD`` and ``VSS`` pins
-       on the M7 straps and at the ends of the M6 straps
+       on the M7 straps and the M7 edge straps
    * - Liberty
      - ``isu_slice_SS.lib``, ``isu_slice_TT.lib``, ``isu_slice_FF.lib``
      - One timing model for each corner: SS 0.63 V 100 C, TT 0.7 V 25 C and
@@ -260,7 +280,7 @@ Views
    * - Pin list
      - ``isu_slice_pins.csv``
      - Name, edge, layer and centre (x and y in um) of every signal pin and
-       of every supply pin at a strap end
+       of every supply pin
 
 The Liberty arcs count from the ``clk`` and ``hclk`` pins and include the
 block's own clock tree and its extracted wires. Each model is written in a
@@ -279,8 +299,9 @@ routed tree at SS (``-reference_pin``), as the outside delays in section
 "Timing" do.
 
 The pin list is written from the routed DEF, and every row in it is found in
-the LEF on the same layer. Its supply rows are the strap ends where you join
-the grid, M7 at the north and south edges and M6 at the west and east edges.
+the LEF on the same layer. Its supply rows are the M7 pins where you join
+the grid: the strap ends at the north and south edges and the edge straps at
+the west and east edges.
 
 Open items
 ----------

@@ -403,7 +403,12 @@ Scan and clock gating
 
 Every group of registers that shares an enable (collector sets, store entries,
 fetch entries and the operand register) is clocked through an ``ICGx*`` cell
-behind ``isu_clock_gate``, with its test enable on ``scan_en``.
+behind ``isu_clock_gate``, with its test enable on ``scan_en``. Each SRAM is
+clocked the same way through a gate in its wrapper, enabled by its chip
+enable. The macro's view charges 2.7 pJ on every clock edge pair whether the
+macro is enabled or not, which was 27 mW of the block's 90.7 mW in run 10,
+while the workload enables a bank in 47% of the cycles and a constant bank in
+38%.
 
 Scan flops are swapped in after the floorplan and stitched by location after
 the first global placement. There are 16 chains on ``clk`` (``scan_in[15:0]``
@@ -419,12 +424,16 @@ Clock trees
 Each clock gets one buffered tree from its north-edge port, built after
 placement with the clock wires priced as M5. The registers on one leaf buffer
 span at most 40 um. A wider leaf drove two flops 84 um apart in run 9, and
-their clock slew at TT broke the 60 ps limit. The SRAM clock pins are taken
-off the net while the tree is built, and each SRAM is then hung on the
-register tree through a buffer of its own, at a tap about 60 ps earlier than
-the mean register arrival at SS. That early clock covers most of the 50 ps
-input hold time of the SRAMs. ``scan_en`` is timed as a core input in the
-flow, so it gets its own buffer tree.
+their clock slew at TT broke the 60 ps limit. The clock pins of the SRAMs'
+gates are taken off the net while the tree is built, and each gate is then
+hung on the register tree through a buffer of its own, at the tap within
+40 um whose latency comes closest to 60 ps before the mean register arrival
+at SS. An early clock covers part of the 50 ps input hold time of the SRAMs.
+The gate and its buffer add about 60 ps, so the SRAMs are clocked at about
+the mean register arrival in practice, and the hold repair covers the rest.
+The gate is sized up to ``ICGx4`` for the SRAM's 25 fF clock pin.
+``scan_en`` is timed as a core input in the flow, so it gets its own buffer
+tree.
 
 Floorplan
 ---------
@@ -513,70 +522,133 @@ Power grid
 ----------
 
 The product has no layer above M7, so the top level can join the block's
-grid only at the block's edges: the vertical M7 straps where they end at the
-north and south edges, and the horizontal M6 straps where they end at the
-west and east edges. Both layers therefore run from edge to edge and form
-one mesh, and the standard-cell rails on M1 join it through via stacks under
-the M7 straps.
+grid only on M7 at the block's edges. At the north and south edges it takes
+the ends of the vertical M7 straps. At the west and east edges, where the
+sequencer and the ALU abut, it takes an M7 edge strap of each net that runs
+the full height of the die margin. The horizontal M6 straps run from edge to
+edge, over the SRAMs too, and every M6 strap joins each M7 strap of its net
+that it crosses, the edge straps included. M6 and M7 therefore form one mesh.
 
-On M7, pairs of VDD and VSS straps 0.544 um wide and 0.544 um apart repeat
-every 6.08 um over the whole die. On M6, pairs of 0.288 um straps repeat
-every 4.32 um and run unbroken from the west to the east edge, over the
-SRAMs too. Each M6 strap is centred on a rail of its own net, which keeps the
-other net's via stacks on the neighbouring rails 0.099 um from it, more than
-the 0.072 um that M6 needs. A wider strap, or one between two rails, would
-cover the other net's rails and cut them off from M7. Every M6 strap joins
-each M7 strap of its net that it crosses. Over an SRAM, a strap joins each
-M4 supply stripe of its net that lies under it, through short vias of four
-cuts, because the wide-cut via rules leave the end cuts of a long via
-without M5 enclosure. The stripes repeat every 0.768 um, so about a third of
-the straps over an SRAM find a stripe of their own net under them. The M6
-straps are laid by the grid script, because the grid generator finds no room
-for the other net's stacks beside an M6 strap. The M6 and M7 strap ends at
-the die edge are the block's supply pins.
+.. list-table::
+   :header-rows: 1
 
-An M6 strap that stopped at each SRAM column would leave the bank field fed
-from the north and south edges alone, over M7. Run 8 did this and dropped
-19% in the bank field, against about 3% in the east region, where its M6
-straps ran unbroken to the edge.
+   * - Layer
+     - Shapes
+     - Joined to
+   * - M7
+     - Pairs of VDD and VSS straps, 0.544 um wide and 0.544 um apart, every
+       6.08 um from x = 2.5 um, and one edge strap of each net in each of the
+       west and east die margins
+     - The north and south edges, the M6 straps, and the rails by stacks
+   * - M6
+     - Pairs of 0.288 um straps every 4.32 um, each centred on a rail of its
+       own net
+     - The M7 straps, and the M5 stripes over the SRAMs
+   * - M5
+     - Stripes of 0.12 um every 2.16 um across each SRAM, alternating VDD
+       and VSS
+     - Every M4 supply stripe of the SRAM and every M6 strap of their net
+   * - M2 and M1
+     - A rail of 18 nm on each row boundary, the M2 rail over the M1 rail and
+       joined to it along its length
+     - The M7 straps, by stacks from M2 to M7 where a strap crosses a rail of
+       its net
+
+The rails are joined as in the kit's own grids. A stack that started on the
+M1 rail with a short M2 pad left the pad's end 2 nm past its V1 cut, and the
+deck then asked 30 nm from that cut to the router's V1 cuts (V1.S.3), which
+the technology LEF does not tell the router. A V1 blockage around the stacks
+did not keep the router out. With the M2 rail there is no pad end.
+
+Each M6 strap is centred on a rail of its own net, which keeps the other
+net's stacks on the neighbouring rails 0.099 um from it, more than the
+0.072 um that M6 needs. A wider strap, or one between two rails, would cover
+the other net's rails and cut them off from M7. The M6 straps are laid by the
+grid script, because the grid generator finds no room for the other net's
+stacks beside an M6 strap.
+
+An SRAM's supply pins are horizontal M4 stripes every 0.768 um. An M6 strap
+joins such a stripe only where it lies right over one of its own net, which
+was a third of the straps over an SRAM in run 10, and the macro's current
+then entered at a few points. The M5 stripes take every M4 stripe instead, so
+the current enters along the macro's whole height. They close about 13% of the
+M5 tracks over the SRAMs, and none elsewhere.
 
 The straps may take at most 25% of the tracks of each layer. M6 and M7 both
 have a track pitch of 0.064 um. A minimum-width wire must keep the wide-metal
 spacing of 0.072 um from a strap, so a 0.544 um strap closes a window of
 0.544 + 2 x (0.072 + 0.016) = 0.72 um, about 11 tracks, and a 0.288 um strap
-one of 0.464 um, about 7 tracks. The strap check counts 22.7% of the M7
-tracks and 20.5% of the M6 tracks.
+one of 0.464 um, about 7 tracks. The strap check counts 24.6% of the M7
+tracks (64 straps) and 20.5% of the M6 tracks (133 straps). M6 straps every
+3.78 um would take 23.4%, but the channel between the z and w columns then
+lacked 169 of the 2,331 tracks that its nets need, and global routing failed
+(run 12).
 
 The static drop is at most 3% of the supply on each rail at the typical
-corner (0.7 V), which is 21 mV. The drop analysis feeds each net only at the
-strap ends on the die edge, and adds 4 mW for each ``fakeram_256x128`` and
-2.5 mW for each ``fakeram_256x64`` to the cell power of the workload run.
-The macros thus draw 8 x 4 + 2 x 2.5 = 37 mW, or 53 mA at 0.7 V, of a total
-of about 130 mA.
+corner (0.7 V), which is 21 mV. The drop analysis feeds each net only where
+the top level can join it, on M7 at the strap ends on the north and south
+edges and along the edge straps where the M6 straps meet them. It adds 4 mW
+for each ``fakeram_256x128`` and 2.5 mW for each ``fakeram_256x64`` to the
+power of the workload run, in which each SRAM draws 1.2 to 1.7 mW of its own
+with its clock gated (2.9 to 3.1 mW in run 10, when it was clocked in every
+cycle).
 
 The target cannot be met with an edge feed within the track limit. Treat
 the mesh as a sheet with a conductance of f / R on each layer, where f is the
 share of the layer's width that one net's straps take and R is about
 0.4 ohm per square on M6 and M7. A rectangle of 183 x 291 um fed on all
 four edges and loaded evenly with 130 mA drops most at its centre. With
-f = 0.067 on M6 and 0.089 on M7, as built, the centre drops about 45 mV
-(6.5%) before the rails and vias add their part. Reaching 21 mV needs
-f = 0.156 on both layers, which closes about 41% of the M7 tracks and 50%
-of the M6 tracks. The grid is therefore sized close to the track limit, and
-the drop stays above the target. This estimate is a lower bound, because the
-SRAMs draw 40% of the current at their pins in the middle of the field. Run 9
-measured 11.96% on VDD and 11.32% on VSS at worst, both at an SRAM of column
-z, and 3.0% on average on VDD.
+f = 0.067 on M6 and 0.089 on M7, the centre drops about 45 mV (6.5%) before
+the rails and vias add their part. Reaching 21 mV needs f = 0.156 on both
+layers, which closes about 41% of the M7 tracks and 50% of the M6 tracks. The
+drop scales with the current, so the SRAM clock gates, which take the
+workload's power from about 93 mW to about 76 mW, lower it in proportion.
+The drop figures of each run are in the run records and the README.
 
 Technology set-up and flow
 --------------------------
 
-A script builds the seven-layer set-up from the installed kit. It removes M8,
-M9, their vias and their via rules and nothing else, and writes the layer map,
-track and RC settings to match. Sign-off reads it as the platform variant,
-and no shape above M7 may appear in the final GDS. The kit files themselves
-are never copied into the repository, and run-time copies go under
-``build/``.
+The seven-layer set-up is built by ``tech/make_tech.py`` from the ASAP7
+platform that the flow installation holds (``$FLOW_HOME/platforms/asap7``).
+``make tech`` writes it to ``build/tech/``, and every layout stage depends on
+it, so you never build it by hand. It reads seven kit files and removes only
+whole items from them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit file
+     - Written as
+     - Removed
+   * - Technology LEF
+     - ``asap7_tech_7m.lef``
+     - The layers M8, M9, V7, V8, V9 and Pad, and every via and via rule that
+       uses one of them
+   * - KLayout technology and layer properties
+     - ``asap7_7m.lyt``, ``asap7_7m.lyp``
+     - The layer map entries of GDS layers 75, 80, 85, 90 and 95
+   * - KLayout DRC deck
+     - ``asap7_7m.lydrc``
+     - The rules of M8, M9, V7, V8 and V9, and those layers in the list of
+       drawn layers
+   * - Track, RC and global-route settings
+     - ``make_tracks.tcl``, ``setRC.tcl``, ``fastroute.tcl``
+     - The lines that name a removed layer
+
+V7 and Pad go too, because nothing can reach them once M8 and M9 are gone,
+and the router's checker refuses a cut layer without vias. The LEF, track and
+RC files keep every other line unchanged. The two KLayout files are written
+back as XML with the same entries less the removed ones, and the technology
+file points at the LEF and layer properties in ``build/tech/``. In the
+global-route settings the kit's layer variables are written out as the ranges
+M2 to M7 (M4 to M7 for clocks), with the kit's adjustment of 0.25 kept. The
+script then checks its own output: no
+removed name may remain in any file, the LEF must keep every other layer of
+the kit's LEF in order, and the router must load it. It prints each item that
+it removed (111 in all). ``make check-selftest``, which CI runs, shows the check
+fail on the kit's own nine-layer LEF. Sign-off reads the set-up as the
+platform variant, and no shape above M7 may appear in the final GDS. The kit
+files themselves are never copied into the repository.
 
 The flow is a sequence of Tcl stages under make (synthesis, floorplan,
 placement, clock tree, routing and finish), each of which saves its database.
