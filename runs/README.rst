@@ -121,3 +121,47 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - 89,269
      - 12,288
      - ``r10_leaf_span.rst``
+   * - 11
+     - daf4829 (trial)
+     - routed repair, GDS; sign-off slack and ir
+     - -46.7 (global route); +5.4 (routed)
+     - -426 (global route); 0
+     - +17.2
+     - 0
+     - 0 router
+     - 100,722
+     - 13,278
+     - ``r11_rail_stacks_and_sram_grid.rst``
+   * - 12
+     - trial
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 2,331 nets on 2,162 tracks (z-w channel)
+     - 
+     - 86,158 (tree)
+     - 11,940 (tree)
+     - ``r12_dense_m6_straps.rst``
+   * - 13a
+     - 164e9b7, routed on M1 (trial)
+     - routed repair, GDS; sign-off slack, ir, drc and function checks
+     - (routed) +9.1
+     - 0
+     - +16.5
+     - 0
+     - 0 router; 5 V0.M1.AUX.3 in sign-off
+     - 95,260
+     - 12,856
+     - ``r13_sram_clock_gates.rst``
+   * - 13b
+     - 164e9b7, taps unbounded (trial)
+     - routed repair, GDS; sign-off drc
+     - -63.7 (global route); +4.4 (routed)
+     - -556 (global route); 0
+     - +16.5
+     - 0
+     - 0 router; 0 V1.S.3 and V0.M1.AUX.3 in sign-off
+     - 95,323
+     - 12,855
+     - ``r13_sram_clock_gates.rst``
