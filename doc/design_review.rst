@@ -194,11 +194,12 @@ after the first layout. Each was run on the design as it stood.
        strap ends, as in silicon, it drops about 29% by the sheet estimate of
        the specification, section "Power grid".
      - serious
-     - Sign-off now feeds each net only at the strap ends on the die edge.
-       M6 straps run over the rows from edge to edge and are fed at the west
-       and east edges, and both layers are sized near the 25% limit. The
-       drop stays above 3% (11.92% in run 10), since meeting it this way
-       needs about 41% of M7 and 50% of M6, and it is listed as open.
+     - Sign-off now feeds each net only where the top level can join it on
+       M7: the strap ends at the north and south edges and the edge straps
+       at the west and east edges (S5). Both strap layers are sized near the
+       25% limit. The drop stays above 3%, since meeting it this way needs
+       about 41% of M7 and 50% of M6, and it is listed as open with the
+       figure of the last run.
      - sign-off drop check (``ir``) with the generated feed points,
        ``make check-straps``
    * - S2
@@ -237,3 +238,20 @@ after the first layout. Each was run on the design as it stood.
        data, and a status with neither pending nor done after a posted read
        tells software that the read was dropped.
      - ``+test=core_reset``
+   * - S5
+     - The west and east feed was the M6 strap ends, which the top level
+       cannot join on M7 as the requirements say, and half of the drop was
+       local to the SRAMs.
+     - Run 10 dropped 83.4 mV at u_bank_z_1.u_ram against about 45 mV for an
+       even load by the sheet estimate. An M6 strap joined an SRAM's M4
+       supply stripes only where it lay over one of its own net, and each
+       SRAM's 7 mW, 2.7 mW of it on a clock pin that is charged in every
+       cycle, entered at a few points.
+     - serious
+     - An M7 edge strap of each net in the west and east margins joins every
+       M6 strap and carries the pins and feed points there. M5 stripes over
+       each SRAM take every M4 stripe. Each SRAM is clocked through a gate on
+       its chip enable, which took the workload from 92.7 to 76.1 mW. The
+       drop fell from 11.92% to 7.87% (run 11) and to 5.99% (run 13), and
+       stays open.
+     - sign-off drop and power checks (``ir``, ``power``), runs 11 to 14
