@@ -110,6 +110,16 @@ def main():
                 continue
             layer, x0, y0, x1, y1 = box
             rows.append((name, touched[0], layer, (x0 + x1) / 2, (y0 + y1) / 2))
+
+        # List an edge strap, a shape that spans the die from south to north
+        # with no end shapes of its own, on the west or east edge beside it
+        if name in SUPPLIES:
+            ends = {(round(box[1], 3), round(box[3], 3)) for box in shapes if len(edges_of(box, die)) == 1}
+            for box in shapes:
+                layer, x0, y0, x1, y1 = box
+                if {"north", "south"} <= set(edges_of(box, die)) and (round(x0, 3), round(x1, 3)) not in ends:
+                    edge = "west" if (x0 + x1) / 2 < (die[0] + die[2]) / 2 else "east"
+                    rows.append((name, edge, layer, (x0 + x1) / 2, (y0 + y1) / 2))
         if not rows:
             sys.exit(f"write_pins: pin {name} has no shape on the die edge")
         (supplies if name in SUPPLIES else signals).extend(rows)
