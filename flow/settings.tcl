@@ -210,6 +210,12 @@ set CTS_LEAF_SPAN 40
 # on long nets that estimates had under the limit.
 set FLOW_SCAN_ENABLE_DELAY 400
 set FLOW_MAX_TRANSITION 150
+set FLOW_PORT_HOLD_MARGIN 10
+set FLOW_PORT_HOLD_PORTS {
+  clk  {bundle_* const_* fetch_* res_data* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+        scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}
+  hclk {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready scan_in[16]}
+}
 
 # Routing
 # Detailed routing starts only from global routes with no overflow and from
