@@ -10,10 +10,10 @@ specification.
 Outline and pins
 ----------------
 
-The block is a rectangle of 182.9 x 290.5 um (core 178.6 x 286.2 um), with its long edges west and
-east. It uses the metal layers M1 to M7 and has no shape above M7. The signal
-pins on the west and east edges are on M4, and those on the north edge on M5.
-The LEF view gives the exact outline and the position of every pin, and the
+The block is a rectangle of 182.8 x 290.0 um (core 178.5 x 285.7 um), with
+its long edges west and east. It uses the metal layers M1 to M7 and has no
+shape above M7. The signal pins on the west and east edges are on M4, and
+those on the north edge on M5. The LEF view gives the exact outline and the position of every pin, and the
 pin list gives the same positions as a table.
 
 .. list-table::
@@ -122,9 +122,9 @@ full height of the block, and each is one pin along its whole length.
    * - West, VSS
      - 0.888 to 1.432
    * - East, VDD
-     - 181.466 to 182.010
+     - 181.412 to 181.956
    * - East, VSS
-     - 182.154 to 182.698
+     - 182.100 to 182.644
 
 Every M6 strap of the block runs from the west to the east edge and joins the
 edge strap of its net at both ends, so the edge straps carry the current of

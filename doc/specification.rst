@@ -439,12 +439,13 @@ Floorplan
 ---------
 
 The plan estimated about 23,000 um2 of cells and macros, of which the macros
-take 12,640 um2. Synthesis gives 7,211 um2 of cells, which scan flops, taps,
-port buffers and repair take to about 11,300 um2 in placement. The floorplan
-therefore sizes the core from the synthesized cell area times 1.57, so that
-utilization is 47% after placement: (7,211 x 1.57 + 12,640) / 0.47 =
-50,980 um2, a core of 178.6 x 286.2 um (aspect 1.60) inside a die of
-182.9 x 290.5 um. The long edges face west and east.
+take 12,640 um2. Synthesis gives 7,213 um2 of cells (7,211 um2 before the SRAM
+clock gates), which scan flops, taps, port buffers and repair take to about
+11,300 um2 in placement. The floorplan therefore sizes the core from the
+synthesized cell area times 1.57, so that utilization is 47% after placement:
+(7,213 x 1.57 + 12,640) / 0.47 = 50,997 um2, a core of 178.5 x 285.7 um
+(aspect 1.60) inside a die of 182.8 x 290.0 um (53,021 um2, against the
+outline goal of at most 53,700 um2). The long edges face west and east.
 
 .. list-table::
    :header-rows: 1
