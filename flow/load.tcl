@@ -15,13 +15,6 @@ proc apply_flow_targets {} {
   # Check hold from rst_n, which scan shift times into the reset synchronizer
   unset_path_exceptions -hold -from [get_ports rst_n]
   set_input_delay -min 0 -clock clk [get_ports rst_n]
-  # Time the inputs' hold FLOW_PORT_HOLD_MARGIN early
-  # The outside delays count from the register nearest the mean clock arrival,
-  # which sign-off picks at each corner alone and the flow over both corners,
-  # so sign-off read an input's hold at FF 6 ps worse than the flow in run 14.
-  foreach {clock patterns} $::FLOW_PORT_HOLD_PORTS {
-    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$::FLOW_PORT_HOLD_MARGIN}] [get_ports $patterns]
-  }
   if {[info procs pnr_after_constraints] ne ""} {
     pnr_after_constraints
   }

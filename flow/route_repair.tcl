@@ -5,6 +5,17 @@ source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 load_corners $RESULTS_DIR/5_2_route.odb
 set_propagated_clock [all_clocks]
+
+# Time the inputs' hold FLOW_PORT_HOLD_MARGIN early
+# The outside delays count from the register nearest the mean clock arrival,
+# which sign-off picks at each corner alone and the flow over both corners,
+# so sign-off read an input's hold at FF 6 ps worse than the flow in run 14.
+# The margin is set here and not in the earlier stages, whose extra buffers
+# moved the placement and cost 50 ps of setup at global route in run 15.
+foreach {clock patterns} $FLOW_PORT_HOLD_PORTS {
+  set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$FLOW_PORT_HOLD_MARGIN}] [get_ports $patterns]
+}
+
 set_extraction_rules_file $RCX_RULES
 
 # Time the routed wires before repair
