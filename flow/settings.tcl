@@ -199,7 +199,9 @@ set CTS_TAP_TOLERANCE 10
 set HOLD_SLACK_MARGIN 15
 set CTS_MAX_SKEW 30
 # Largest span of the registers on one leaf (um)
-set CTS_LEAF_SPAN 40
+# At 40 um a leaf in the z-w channel drove flops 26 um from its buffer, and
+# their routed clock slew at TT reached 71.3 ps against 60 ps (run 14).
+set CTS_LEAF_SPAN 25
 
 # Flow-only timing targets
 # Time scan_en as a core input in the flow, so that its tree is buffered and
