@@ -165,3 +165,36 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - 95,323
      - 12,855
      - ``r13_sram_clock_gates.rst``
+   * - 14
+     - 7bcf924
+     - routed repair, GDS, whole sign-off from a clean checkout (side run)
+     - -79.1 (global route); +19.0 (routed)
+     - -637 (global route); 0
+     - +15.1; sign-off +8.9
+     - 0
+     - 0 router; sign-off DRC passed
+     - 92,116
+     - 12,564
+     - ``r14_sram_gate_taps.rst``
+   * - 15
+     - 6887c58
+     - global route, stopped
+     - -128.9 (global route)
+     - -1,367 (global route)
+     - +15.0
+     - 0
+     - 
+     - 
+     - 
+     - ``r15_port_hold_everywhere.rst``
+   * - 16
+     - b270f6b
+     - routed repair, GDS, sign-off from a clean checkout, stopped before its clock check
+     - -79.1 (global route); +19.0 (routed)
+     - -637 (global route); 0
+     - +15.1; sign-off +10.6
+     - 0
+     - 0 router; sign-off DRC passed in three draws
+     - 92,303
+     - 12,579
+     - ``r16_port_hold_at_repair.rst``
