@@ -198,3 +198,14 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - 92,303
      - 12,579
      - ``r16_port_hold_at_repair.rst``
+   * - 17
+     - ab85e00
+     - routed repair, GDS, whole sign-off and hand-off from a clean checkout
+     - -18.4 (global route); +29.9 (routed); sign-off +39.2
+     - -85 (global route); 0
+     - +15.0; sign-off +13.2
+     - 0
+     - 0 router; sign-off DRC passed in three draws
+     - 95,122
+     - 12,918
+     - ``r17_release.rst``

@@ -18,7 +18,7 @@ The SRAM clocks now come from leaf and mid-level nets near each gate, 228 to
 
    setup  func/SS  +0.0366 ns (rst_n to const_ready)
    hold   func/SS  +0.0309   func/FF  +0.0089 ns (scan_in[14] to u_forward.result_q[257]/SI)
-          shift/FF +0.2071
+          shift/FF +0.0089
    PASS   drc  3 of 3 items passed (111 of 551 windows)
    PASS   design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
           crossings, grid, placement, lvs

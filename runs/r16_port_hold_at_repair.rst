@@ -11,10 +11,11 @@ run 14's, and the routed repair then added 187 cells for the inputs.
    before repair  fast  hold WNS   2.6 ps (with the inputs' margin)
    repaired       slow  setup WNS +19.0 ps   fast hold WNS +15.1 ps   92,303 cells
 
-   setup  func/SS  +0.0366   func/TT  +0.2034   func/FF  +0.2978 ns
-          shift/SS +8.9241   shift/TT +9.1246   shift/FF +9.2384
-   hold   func/SS  +0.0309   func/TT  +0.0231   func/FF  +0.0106 ns
-          shift/SS +0.4266   shift/TT +0.2896   shift/FF +0.2071
+   worst endpoint of each mode and corner (ns)
+   setup  func/SS  +0.0366   func/TT  +0.1985   func/FF  +0.2765
+          shift/SS +0.0763   shift/TT +0.3483   shift/FF +0.4998
+   hold   func/SS  +0.0309   func/TT  +0.0231   func/FF  +0.0106
+          shift/SS +0.0309   shift/TT +0.0231   shift/FF +0.0106
    OPEN   ir  drop/VDD 6.1197 %, 42.8 mV at clkbuf_1_0__f_clk (90.342, 148.23)
               drop/VSS 6.0659 %, 42.5 mV at clkbuf_1_0__f_clk (90.342, 148.5)
    PASS   drc (default draw, 111 of 551 windows), and --seed 2 and --seed 3
