@@ -154,12 +154,15 @@ follows.
      - From the chip supply to the strap ends at the block edge
      - 3% less the block's measured drop
 
-Sign-off measured 11.92% on VDD (83.4 mV) and 11.29% on VSS at worst in
-run 10, at the SRAMs of column z, with the feed at the strap ends alone. As
-long as the block's figure exceeds 3%, no share is left for the top level, and
-the block misses this target. The analysis counts 4 mW for each of the eight
-256x128 macros and 2.5 mW for each of the two 256x64 macros, beside the cell
-power of the workload run, so the figure is an estimate.
+Sign-off measured 6.06% on VSS (42.4 mV) and 5.96% on VDD (41.7 mV) at worst in run 17, in the channel between the
+z and w bank columns, with the feed on M7 at the places above. As long as the
+block's figure exceeds 3%, no share is left for the top level, and the block
+misses this target. The analysis counts 4 mW for each of the eight 256x128
+macros and 2.5 mW for each of the two 256x64 macros, beside the power of the
+workload run (the macros' own power included), so the figure is an estimate.
+
+The straps take 24.6% of the M7 tracks (64 straps, the edge straps included)
+and 20.5% of the M6 tracks (133 straps), against 25% on each.
 
 Timing
 ------
@@ -205,6 +208,35 @@ carry 4 fF. A weaker driver or a larger load comes out of the outside delay.
 
 The ``*_ready`` outputs come straight from registers. The sequencer uses them
 in the same cycle, and its logic behind them has 400 ps.
+
+The block's own clock trees give these mean arrivals at its registers, from
+the clock pins and midway between early and late, in sign-off of run 17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean arrival
+     - ``hclk`` mean arrival
+   * - SS 0.63 V 100 C
+     - 277.2 ps
+     - 69.5 ps
+   * - TT 0.7 V 25 C
+     - 214.9 ps
+     - 50.4 ps
+   * - FF 0.77 V 0 C
+     - 182.2 ps
+     - 40.4 ps
+
+The skew of ``clk`` over its registers is 49.9 ps in sign-off, and 53.4 ps at
+SS and 44.0 ps at FF by the project's clock check, whose own bound of 50 ps
+it misses at SS. The worst clock slew at a register is 26.3 ps at TT. The
+SRAMs are clocked through gates of their own, with late arrivals between
+218.7 and 330.5 ps at SS, against 277.7 to 331.1 ps at the registers.
+
+The block keeps at least 10 ps of hold slack at FF on its own (+13.2 ps in
+run 17), because a top level's flat timing reads a block's hold 4 to 6 ps
+worse than the block alone.
 
 The ALU must return each quarter's results exactly seven cycles after the
 block's operand register loads it, as the interface specification describes in
@@ -293,6 +325,42 @@ paths can be tighter than the block's own timing. The SRAM macros inside have
 a typical-only model, so the block's figures that rest on it, and the arcs
 through it, are estimates.
 
+``make check-abstract`` loads each corner's Liberty view in place of the
+block, applies the functional constraints to its ports, and compares the
+worst setup and hold slack of each port group with the routed block's own at
+the same corner, with the block's SPEF. Both views count the port delays
+from the clock edge at the block's pins, so the slacks themselves are not the
+budgets above, and the SDC's 5% derates stay on in both, so apply the same
+derates to the model's arcs at the top level. On the views of run 17 every
+group agrees within 1.0 ps at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest setup difference
+     - Largest hold difference
+     - Fabric reset setup difference
+   * - SS
+     - -0.6 ps (scan inputs)
+     - +1.0 ps (east inputs)
+     - +214.9 ps
+   * - TT
+     - -0.6 ps (AHB outputs)
+     - +0.9 ps (east inputs)
+     - +199.7 ps
+   * - FF
+     - -0.7 ps (AHB outputs)
+     - -0.5 ps (AHB inputs)
+     - +170.0 ps
+
+The fabric reset is shown apart. Its bound into ``clk`` is set with
+``-ignore_clock_latency``, which a Liberty arc cannot carry, because the arc
+holds the clock tree, so the model reads its setup late by the tree's early
+arrival at the synchronizer (170 to 215 ps). The path has more than 800 ps of
+slack in the block. The check fails when the SS view is timed at FF
+(``make check-abstract-selftest``).
+
 The SDC views keep the driving cell and load of every port. Their input and
 output delays refer to the register nearest the mean clock arrival of the
 routed tree at SS (``-reference_pin``), as the outside delays in section
@@ -306,4 +374,22 @@ the west and east edges.
 Open items
 ----------
 
-Open items are listed in the README and in ``signoff/pending``.
+The block is not signed off. These items are open, and each stands in
+``signoff/pending`` with its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure in run 17
+     - Cause
+   * - Static drop, each rail
+     - 6.06% on VSS (42.4 mV) and 5.96% on VDD (41.7 mV), against 3%
+     - The feed on M7 at the block edges alone, within 25% of the M6 and M7
+       tracks. You have no share of the 3% left.
+   * - Skew of ``clk`` by the project's clock check
+     - 53.4 ps at SS, against its own bound of 50 ps (sign-off passes its
+       skew items, with 49.9 ps)
+     - Seen since run 14 (54.5 ps there, 40.1 ps in run 10). The tree is
+       evened out to 30 ps on estimated wires, and the routed tree spreads
+       further. Not diagnosed beyond that

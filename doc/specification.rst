@@ -423,14 +423,17 @@ Clock trees
 
 Each clock gets one buffered tree from its north-edge port, built after
 placement with the clock wires priced as M5. The registers on one leaf buffer
-span at most 40 um. A wider leaf drove two flops 84 um apart in run 9, and
-their clock slew at TT broke the 60 ps limit. The clock pins of the SRAMs'
+span at most 25 um. A leaf drove two flops 84 um apart in run 9, and with a
+bound of 40 um one drove flops 26 um from its buffer across the z-w channel
+in run 14, and in both the routed clock slew at TT broke the 60 ps limit. The clock pins of the SRAMs'
 gates are taken off the net while the tree is built, and each gate is then
 hung on the register tree through a buffer of its own, at the tap within
 40 um whose latency comes closest to 60 ps before the mean register arrival
 at SS. An early clock covers part of the 50 ps input hold time of the SRAMs.
-The gate and its buffer add about 60 ps, so the SRAMs are clocked at about
-the mean register arrival in practice, and the hold repair covers the rest.
+The gate and its buffer add their own delay, and the taps near an SRAM are
+late ones. In run 17 the clock tree stage put the SRAMs at 226 to 337 ps at
+SS, before routing, against a mean register arrival of 297.7 ps, and the hold
+repair covers the rest.
 The gate is sized up to ``ICGx4`` for the SRAM's 25 fF clock pin.
 ``scan_en`` is timed as a core input in the flow, so it gets its own buffer
 tree.
