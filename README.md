@@ -8,72 +8,102 @@ sources) with their opcodes to the ALUs on its east edge. ALU results and
 texture fetch returns are written back, and an AHB-Lite slave on the north
 edge gives software the register bases, illegal-bundle counters and debug
 reads. The block is built for 1.0 GHz in ASAP7 with the metal stack cut to
-seven layers (M1 to M7), at 52,572 synthesized cells and ten SRAM macros.
+seven layers (M1 to M7), at 52,435 synthesized cells and ten SRAM macros.
 
 ![Layout of isu_slice](doc/isu_slice_layout.png)
 
-The picture shows the routed block of run 10 (182.9 x 290.5 um), drawn from
+The picture shows the routed block of run 17 (182.8 x 290.0 um), drawn from
 its final DEF by `flow/draw_overview.py` through `make readme-picture`. The
 dark boxes are the SRAMs. The bank columns x, y, z and w stand west of centre
 with quarter pair 0 above pair 1, and the constant banks (c) sit under x and
 y. Each standard cell is coloured by the unit whose registers it feeds, and the
-thin red and grey lines are the M7 and M6 supply straps.
+thin red and grey lines are the M7 and M6 supply straps, with the M7 edge
+straps in the west and east margins.
 
 ## Status
 
-The design is **not signed off**. The figures below come from run 10, which
-`make signoff` built from a clean checkout at commit 0a19b5c (flow as at
-206ee0d, RTL as frozen at aa6e64a): synthesis, every layout stage, the GDS,
-the whole sign-off run with `signoff` 1.6d and `--record` (runs/signoff.csv),
-and the project's own checks. Every open item stands in `signoff/pending`
-with its figure, and `runs/` records each run that decided something.
+The design is **not signed off**. The figures below come from run 17, which
+`make signoff` built from a clean checkout at commit ab85e00: synthesis,
+every layout stage, the GDS, the whole sign-off run with `signoff` 1.6d and
+`--record` (runs/signoff.csv), and the project's own checks. `make handoff`
+then wrote the hand-off views in the same checkout. Every open item stands in
+`signoff/pending` with its figure, and `runs/` records each run that decided
+something.
 
-The run ended with SIGNOFF OPEN: 25 checks passed, and the two that did not
-are both listed as open.
+The run ended with SIGNOFF OPEN: 26 checks passed, and the one that did not,
+the static drop, is listed as open. Of the project's own checks, the clock
+check missed its own skew bound (53.4 ps at SS against 50 ps, while
+sign-off's clock checks pass with 49.9 ps), and it is listed in
+`signoff/pending` too. Because that check failed, `make signoff` stopped
+before the four-state check, which was then run in the same checkout by hand
+and passed.
 
-The block has no metal above M7, so the top level can join its supply only at
-the strap ends on the die edge. The drop is measured with feed points there
-alone, and the grid runs M7 straps from the north to the south edge and M6
-straps from the west to the east edge, each near the 25% track limit. The 3%
-drop target cannot be met this way (specification, section "Power grid").
-
-Closed: setup and hold in both modes at every corner, clock tree and clock
-slew, the testbench (12 runs) and the crossing testbench of the AHB slave,
-coverage, mutants, gate-level simulation, equivalence, netlist structure,
-clock-domain crossings, placement, routing, LVS, electrical limits, power, and
+Closed: setup and hold in both modes at every corner, with 13.2 ps of hold at
+FF for the top level; clock trees and clock slew; DRC, with no V1.S.3 or
+V0.M1.AUX.3 marker in the default draw of windows or in two others; LVS,
+routing, grid, electrical limits, power; the testbench (12 runs) and the
+crossing testbench of the AHB slave, coverage, mutants, gate-level
+simulation, equivalence, netlist structure and clock-domain crossings; and
 the project's own checks of SLVT share, strap share, layers above M7, scan
-shift, unknown control outputs, floorplan and clock skew.
+shift, unknown control outputs and floorplan with the east pin order, and
+the timing model check of the hand-off views.
 
-Open: the static drop (11.92% on VDD and 11.29% on VSS against 3%, worst at
-the SRAMs of column z), and DRC (34 V1.S.3 markers and 2 V0.M1.AUX.3 markers
-in the sampled windows, from vias that the router places by rules that the
-technology LEF lacks). Only 114 of the 570 DRC windows are checked in a run.
+Open: the static drop, 6.06% on VSS (42.4 mV) and 5.96% on VDD (41.7 mV)
+against 3%, worst in the channel between the z and w bank columns. The block
+has no metal above M7, so the top level can join its supply only on M7 at
+the block edges, and the 3% target cannot be met within the 25% track limit
+(specification, section "Power grid"). Three attempts lowered it from 11.92% in run 10: the SRAMs joined to
+the grid along their whole height (run 11, 7.87%), a denser M6 grid, which
+failed global routing (run 12), and clock gates on the SRAMs, which took the
+workload from 92.7 to 76.1 mW (run 13, 5.99%). The target is missed, and no
+share of the 3% is left for the top level. Also open is the project's own
+clock skew bound, 53.4 ps at SS by `make check-clock` against 50 ps (54.5 ps
+in run 14), which was not diagnosed further.
+
+## Release 1.0
+
+Release 1.0 is the hand-off of run 17, at commit ab85e00, whose `make
+signoff` and `make handoff` ran from a clean checkout with an empty `build/`.
+The later commits change only documents, run records, the pending list and
+the feed points that the run regenerated from its grid. The block is not signed
+off: the static drop is open at 6.06% (VSS) against 3%, and the own clock
+skew bound at 53.4 ps against 50 ps, as above. DRC, timing, sign-off's clock
+checks, LVS and the function checks are closed. The hand-off views
+(GDS, abstract LEF, netlist, the SDC of both modes, SPEF and Liberty for SS,
+TT and FF, and the pin list) are described in
+[doc/integration.rst](doc/integration.rst), with the check of each Liberty view
+against the routed block.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, functional, OCV 5% | slack >= 0 | +40.9 ps (shift mode +8.94 ns) | sign-off, run 10 |
-| Hold at SS and FF | slack >= 0 | +22.0 ps at SS, +5.1 ps at FF (shift +224 ps at FF) | sign-off, run 10 |
+| Setup at SS, both modes, OCV 5% | slack >= 0 | +39.2 ps functional (shift +67.7 ps) | sign-off, run 17 |
+| Hold at SS and FF | slack >= 0 | +36.5 ps at SS, +13.2 ps at FF, both modes | sign-off, run 17 |
 | Bundle-in to first operands-out | fixed, at most 9 cycles | 6 cycles in every run, spread 0 | sign-off bench |
 | Throughput | 30 operands per cycle | 30.00 | sign-off bench, workload run |
 | Registered result to operand register | one cycle | one cycle (PV two frames later) | `+test=forward` |
-| SLVT share of cells | at most 25% | 9.5% | `make check-vt`, run 10 |
-| Utilization after placement | 47% | 47.2% | run 10 placement report |
-| Aspect ratio, long edges west and east | about 1.6:1 | 1.60 (core 178.6 x 286.2 um) | floorplan report |
-| Static IR drop per rail, fed at the die edge | at most 3% | VDD 11.92% (83.4 mV), VSS 11.29% (79.0 mV) at worst, VDD 3.0% on average, at 90.7 mW (estimate: typical-only SRAM views) | sign-off, run 10 |
-| Strap share of M6 tracks | at most 25% | 20.5% | `make check-straps`, run 10 |
-| Strap share of M7 tracks | at most 25% | 22.7% | `make check-straps`, run 10 |
-| Shapes above M7 in the GDS | none | none | `make check-gds-layers`, run 10 |
+| SLVT share of cells | at most 25% | 9.2% | `make check-vt`, run 17 |
+| Utilization after placement | 47% | 47.3% | run 17 placement report |
+| Aspect ratio, long edges west and east | about 1.6:1 | 1.60 (core 178.5 x 285.7 um) | floorplan report |
+| Die area (outline goal) | at most 53,700 um2 | 53,021 um2 | sign-off, run 17 |
+| Static IR drop per rail, fed on M7 at the die edge | at most 3% | VSS 6.06% (42.4 mV), VDD 5.96% (41.7 mV) at worst, 2.2% on average, at 77.1 mW (estimate: typical-only SRAM views) | sign-off, run 17 |
+| Strap share of M6 tracks | at most 25% | 20.5% | `make check-straps`, run 17 |
+| Strap share of M7 tracks | at most 25% | 24.6% | `make check-straps`, run 17 |
+| Shapes above M7 in the GDS | none | none | `make check-gds-layers`, run 17 |
 | Macro area | at least 12,640 um2 | 12,640 | sign-off placement |
-| Clock skew and insertion, clk | reported | 40.1 ps skew, 285 ps mean at SS (31.6 ps skew at FF) | `make check-clock`, run 10 |
+| Clock skew and insertion, clk | reported (own bound 50 ps) | sign-off 49.9 ps skew, 277.2 ps mean at SS; own check 53.4 ps at SS, 44.0 ps at FF | sign-off and `make check-clock`, run 17 |
+| Clock slew at registers | at most 60 ps at TT | 26.3 ps | sign-off, run 17 |
 
 ## RTL freeze
 
-The RTL is frozen at commit aa6e64a. The floorplan uses a die of
-182.898 x 290.520 um (53,136 um2) with a core of 178.578 x 286.200 um, sized
-for 47% utilization after placement. From here on an RTL change needs a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit aa6e64a. One change followed, with its reason
+from the sign-off power report of run 10: each SRAM wrapper clocks its macro
+through a clock gate on its chip enable (commit 164e9b7), because the macro's
+view charged 2.7 mW on every SRAM's clock pin while the banks were enabled in
+47% of the cycles. The floorplan uses a die of 182.844 x 289.980 um
+(53,021 um2, against the outline goal of at most 53,700 um2) with a core of
+178.524 x 285.660 um, sized for 47% utilization after placement.
 
 ## Using the repository
 
@@ -86,19 +116,22 @@ platform under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench and mutants checks; the crossing testbench and its failing 3 ns case; synthesis and the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check. About 16 minutes. |
+| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutants checks; the crossing testbench and its failing 3 ns case; synthesis and the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check with the east pin order; the failing cases of the floorplan, strap, layer and technology checks. About 6 minutes. |
 | `make sim` | The twelve testbench runs in the simulator |
 | `make crossing-sim`, `make crossing-selftest` | The AHB slave alone against resets, with synchronizers that pass a change one edge late at random; the self-test must fail with 3 ns resets |
+| `make tech` | The seven-layer set-up in `build/tech/`, built from the installed kit and checked |
 | `make final` | Every stage from synthesis to the routed, filled and streamed GDS |
 | `make handoff` | GDS, abstract LEF, netlist, the SDC of both modes, the pin list, and SPEF and Liberty for SS, TT and FF |
 | `make signoff` | `make final`, the feed points from the grid (`make sources`), the whole sign-off run and the project's own target checks |
 | `make check-own-selftest`, `make check-selftest`, `make check-scan-selftest` | Each own check on a bad input, which it must fail |
 | `make check-abstract`, `make check-abstract-selftest` | After `make handoff`, the port slacks of each corner's Liberty view against the routed block; the self-test times the SS view at FF, which must fail |
+| `make readme-picture` | The picture above, from the final DEF |
 
-Stages are redone when the content of their inputs changes. From a clean checkout,
-`make signoff` takes about 1 h 45 min on 15 cores: about 12 minutes to the
-GDS with 10 router threads, and 5,160 s for the whole sign-off run at `-j 10`
-(run 10).
+Stages are redone when the content of their inputs changes, and the router's
+thread count is one of those inputs, so give every make call the same
+`PNR_THREADS`. From a clean checkout, `make signoff PNR_THREADS=10
+SIGNOFF_CORES=10` takes about 1 h 30 min on 15 cores: about 10 minutes to
+the GDS, and the rest in the sign-off run (run 17).
 
 ## Where things are
 
