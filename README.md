@@ -116,7 +116,7 @@ platform under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutants checks; the crossing testbench and its failing 3 ns case; synthesis and the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check with the east pin order; the failing cases of the floorplan, strap, layer and technology checks. About 6 minutes. |
+| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutants checks; the crossing testbench and its failing 3 ns case; synthesis and the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check with the east pin order; the failing cases of the floorplan, strap, layer and technology checks. About 5 minutes. |
 | `make sim` | The twelve testbench runs in the simulator |
 | `make crossing-sim`, `make crossing-selftest` | The AHB slave alone against resets, with synchronizers that pass a change one edge late at random; the self-test must fail with 3 ns resets |
 | `make tech` | The seven-layer set-up in `build/tech/`, built from the installed kit and checked |
