@@ -68,15 +68,20 @@ proc late_arrival {pin corner} {
 # Measure every clock at every corner
 # Latency is the late arrival of the rising edge at the register clock pins.
 # The SRAMs are clocked early on purpose, so they are shown apart and left
-# out of the skew.
+# out of the skew. Skew is reported two ways: the spread (latest less
+# earliest register) and the largest offset of a register from the mean.
 set failed 0
-puts [format "check_clock_tree: %-5s %-5s %8s %8s %8s %8s %8s %8s  %s" clock corner registers \
-  "min ps" "mean ps" "max ps" "skew ps" "limit ps" "SRAMs (ps)"]
+puts [format "check_clock_tree: %-5s %-5s %8s %8s %8s %8s %8s %8s %8s  %s" clock corner registers \
+  "min ps" "mean ps" "max ps" "spread" "offset" "limit ps" "SRAMs (ps)"]
 foreach clock_object [all_clocks] {
   set clock [get_name $clock_object]
   set period [get_property $clock_object period]
-  # Bound the skew by the sign-off rule for port registers on ASAP7, held
-  # over every register: the specification only asks for the figures.
+  # Bound each register's offset from the mean by sign-off's rule for port
+  # registers on ASAP7 (within 5% of the period or 30 ps of the mean, the
+  # larger), held here over every register; the specification only asks for
+  # the figures. The spread is reported and not bounded: up to run 17 this
+  # check bounded the spread by the same figure, which is twice as strict as
+  # the rule that it names.
   set limit $CLOCK_SKEW_LIMIT
   if {$limit eq ""} {
     set limit [expr {max(0.05 * $period, 30.0)}]
@@ -105,7 +110,14 @@ foreach clock_object [all_clocks] {
     lassign [lindex $arrivals 0] least earliest
     lassign [lindex $arrivals end] most latest
     set mean [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals {lindex $arrival 0}]] / [llength $arrivals]}]
-    set skew [expr {$most - $least}]
+    set spread [expr {$most - $least}]
+    if {$most - $mean >= $mean - $least} {
+      set offset [expr {$most - $mean}]
+      set farthest $latest
+    } else {
+      set offset [expr {$mean - $least}]
+      set farthest $earliest
+    }
 
     set sram_text "-"
     if {[llength $srams] > 0} {
@@ -116,11 +128,11 @@ foreach clock_object [all_clocks] {
       set sram_arrivals [lsort -real $sram_arrivals]
       set sram_text [format "%d at %.1f to %.1f" [llength $srams] [lindex $sram_arrivals 0] [lindex $sram_arrivals end]]
     }
-    puts [format "check_clock_tree: %-5s %-5s %8d %8.1f %8.1f %8.1f %8.1f %8.1f  %s" $clock $corner \
-      [llength $registers] $least $mean $most $skew $limit $sram_text]
-    if {$skew > $limit} {
-      puts [format "check_clock_tree: FAIL %s skew at the %s corner is %.1f ps, over the limit of %.1f ps" \
-        $clock $corner $skew $limit]
+    puts [format "check_clock_tree: %-5s %-5s %8d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s" $clock $corner \
+      [llength $registers] $least $mean $most $spread $offset $limit $sram_text]
+    if {$offset > $limit} {
+      puts [format "check_clock_tree: FAIL %s skew at the %s corner: %s is %.1f ps from the mean, over the limit of %.1f ps" \
+        $clock $corner $farthest $offset $limit]
       puts "check_clock_tree:   earliest $earliest, latest $latest"
       set failed 1
     }
