@@ -209,3 +209,14 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - 95,122
      - 12,918
      - ``r17_release.rst``
+   * - 18a-e
+     - eb0b369
+     - five clock tree settings, each to GDS and the clock check (18a stopped at global route)
+     - -105.8 to +4.0 (global route); +21.7 to +29.9 (routed)
+     - 
+     - +15.0 to +15.1
+     - 
+     - 
+     - 
+     - 
+     - ``r18_clock_spread.rst``
