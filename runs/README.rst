@@ -220,3 +220,14 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - 
      - 
      - ``r18_clock_spread.rst``
+   * - 19
+     - 77ee813
+     - routed repair, GDS, whole sign-off, own checks and hand-off from a clean checkout (layout equal to run 17's)
+     - -18.4 (global route); +29.9 (routed); sign-off +39.2
+     - -85 (global route); 0
+     - +15.0; sign-off +13.2
+     - 0
+     - 0 router; sign-off DRC passed
+     - 95,122
+     - 12,918
+     - ``r19_release.rst``
