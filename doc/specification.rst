@@ -718,7 +718,8 @@ Targets
      - as in this document
      - ``scripts/check_floorplan.py`` in CI
    * - Clock skew and insertion delay
-     - reported
+     - reported; each register within 5% of the period (at least 30 ps) of
+       the mean arrival
      - project script
    * - Scan shift through every chain
      - passes

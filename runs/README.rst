@@ -172,7 +172,7 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - -637 (global route); 0
      - +15.1; sign-off +8.9
      - 0
-     - 0 router; sign-off DRC passed
+     - 0 router; sign-off DRC passed in three draws
      - 92,116
      - 12,564
      - ``r14_sram_gate_taps.rst``
@@ -227,7 +227,7 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - -85 (global route); 0
      - +15.0; sign-off +13.2
      - 0
-     - 0 router; sign-off DRC passed
+     - 0 router; sign-off DRC passed in three draws
      - 95,122
      - 12,918
      - ``r19_release.rst``

@@ -40,6 +40,14 @@ Sign-off figures (worst endpoint of each mode and corner, ns):
    SIGNOFF OPEN isu_slice (not signed off): 26 passed; open: ir;
    not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+Two more draws of DRC windows on the run's own GDS passed, each with no
+V1.S.3 or V0.M1.AUX.3 marker:
+
+.. code-block:: text
+
+   --seed 2   PASS  drc  3 of 3 items passed (111 of 551 windows)
+   --seed 3   PASS  drc  3 of 3 items passed (111 of 551 windows)
+
 The workload drew 77.06 mW: 52.06 mW in the macros, 15.61 mW combinational,
 6.10 mW sequential and 3.29 mW in the clock trees. The recorded figures
 (``runs/signoff.csv``) equal run 17's. The lock check was not applicable in
