@@ -63,7 +63,7 @@ share of the 3% is left for the top level. Not bounded and noted: the
 spread of `clk` at the registers is 53.4 ps at SS (44.0 ps at FF), from
 gated groups whose registers lie across the die behind one clock gate
 (run 18). The SRAM clocks are aimed 60 ps before the mean register arrival
-(238.8 ps at SS) and arrive at 218.7 to 279.3 ps, except for
+of the tree stage (297.7 ps at SS) and arrive at 218.7 to 279.3 ps, except for
 `u_bank_z_0.u_ram` at 330.5 ps, on a late tap near its gate; sign-off's
 setup and hold pass with it, and it was not worked on (run 19).
 
