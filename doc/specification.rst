@@ -671,6 +671,41 @@ placement, clock tree, routing and finish), each of which saves its database.
 Floorplan, pin and ECO work are written in Python. The tools that run each
 step are listed in ``tools/README.rst``.
 
+Functional ECOs
+~~~~~~~~~~~~~~~
+
+A change to a released block reaches it as an ECO on the routed database,
+and the frozen RTL and flow stay as they are, so that ``make final`` still
+rebuilds the release. The first ECO (release 1.2) makes the illegal-bundle
+counters hold at 0xFFFF. Its RTL and bench changes are the patches in
+``eco/``, which ``make eco1`` applies to a copy of the sources in
+``build/isu_slice_eco1/src``. The stage then runs in this order:
+
+#. The patched RTL is synthesized with the release's script.
+#. ``flow/eco_cone.py`` walks back from the data input of each changed
+   register (``u_intake.illegal_count_q``) in the new netlist. A net whose
+   gate the release's synthesized netlist also has, on the same inputs, and
+   which the routed netlist still drives from that gate, is taken from the
+   layout. The rest of the cone is new logic.
+#. ``flow/eco.tcl`` opens the routed release database, takes the registers'
+   data inputs off their old logic, builds the new cells and nets, and
+   removes every cell that the change leaves without a load. A reused net is
+   taken from the copy behind its buffers that lies nearest the counters
+   and has at least 60 ps of setup slack, and a net driven from outside the
+   counters' window gets one new buffer of its own.
+#. The new cells are placed in a window 6 um around the counters, whose fill
+   is taken out, with every start cell locked. Repair runs on the new cells
+   and nets alone (setup with a 50 ps margin, hold with 25 ps), since every
+   start cell and net is set to don't-touch.
+#. The fill is put back with its own names wherever no new cell stands, the
+   changed nets are routed incrementally, the rest of the rows are filled,
+   and the GDS is streamed on M1 to M7.
+
+Sign-off judges the ECO with its own configuration,
+``signoff/isu_slice_eco1.toml``, whose frozen table compares it with the
+release's routed DEF, and whose goals bound the cells added and the nets
+rerouted.
+
 Targets
 -------
 

@@ -14,7 +14,8 @@ foreach lef [concat $SC_LEF $ADDITIONAL_LEFS] {
 foreach lib $LIB_FILES {
   read_liberty [string map [list _SS_ _${corner}_] $lib]
 }
-read_db $RESULTS_DIR/6_final.odb
+setting HANDOFF_LAYOUT $RESULTS_DIR/6_final.odb
+read_db $HANDOFF_LAYOUT
 set ::clock_tree_built 1
 
 # Extract the routed wires
