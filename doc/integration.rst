@@ -373,6 +373,28 @@ the LEF on the same layer. Its supply rows are the M7 pins where you join
 the grid: the strap ends at the north and south edges and the edge straps at
 the west and east edges.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the function of the illegal-bundle counters alone: each
+``ILLEGAL_w`` holds at 0xFFFF instead of wrapping, as the interface
+specification says. The change was made as an ECO on the routed database of
+release 1.1, so for you it is a change of function only:
+
+* Every view is issued again from the ECO's database, in
+  ``build/isu_slice_eco1/handoff`` (``make handoff`` writes both releases).
+  The views are the same kinds, under the same names, as above.
+* The outline, the pins and their order are unchanged. The pin list and the
+  pins of the LEF view are equal to release 1.1's, and ``make handoff``
+  fails if they differ. Sign-off's frozen check also holds the ports, pin
+  shapes, pin order, outline, clock tree and every placed cell of release
+  1.1.
+* The clock tree is unchanged, cell for cell. The clock arrivals at the
+  registers are those of release 1.1 (``make check-clock`` on both: mean
+  298.8 ps at SS and 193.3 ps at FF).
+* Port timing and the supply are unchanged: the ECO's cells sit around the
+  counters, away from the edges, and the grid is release 1.1's.
+
 Open items
 ----------
 
