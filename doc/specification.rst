@@ -810,6 +810,19 @@ run is selected by a plusarg.
      - A bundle first presented in the cycle that ends at an accepting edge,
        and the spacing of bundles
 
+From release 1.2 the bench has one more run, ``+test=saturate``, which
+sign-off takes as an extra bench, since a bench has at most twelve runs. It
+checks the exact edge at which a clear meets a count on every counter, then
+drives over 65,536 illegal bundles of each of the eight wavefronts through
+the bundle port, taking turns and with legal bundles between them, and
+compares every counter with the model at each 16,384. It reads each counter
+at 0xFFFF while more illegal bundles arrive, clears two counters at the
+limit and counts again, clears two more in the edge that counts an illegal
+bundle (which leaves 1), and resets the core with the other four at the
+limit. The run takes 2.4 million cycles, about 8 s in the simulator, and
+``make eco1-saturate-selftest`` shows it failing on the release 1.1 RTL at
+the read one past the limit.
+
 The testbench also fails a run in which it breaks a rule of the interface
 itself: a reset held for less than 20 ns, or a base written while its
 wavefront has a bundle in flight or a fetch beat queued or on its way.
