@@ -46,19 +46,18 @@ early: $(RESULTS_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD_DIR)/signoff/early
 
 # Every level from RTL to GDS, then sign-off and the own target checks
-# Release 1.1 and its first ECO are signed off side by side, each with half
-# of SIGNOFF_CORES.
+# Release 1.1 is signed off first and its first ECO after it. Side by side,
+# the two runs' routing checks wanted more than the machine's 47 GB at once,
+# and the kernel stopped the ECO's run (run 20).
 signoff: final eco1 sources eco1-removed
 	@mkdir -p $(BUILD_DIR)/signoff
-	@echo "signoff: isu_slice and isu_slice_eco1 side by side, logs in $(BUILD_DIR)/signoff"
-	signoff run $(SIGNOFF_CONFIG) -j $$(( $(SIGNOFF_CORES) / 2 )) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff/isu_slice.log 2>&1 & \
-	  frozen=$$!; \
-	  signoff run $(ECO_SIGNOFF_CONFIG) -j $$(( $(SIGNOFF_CORES) / 2 )) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff/isu_slice_eco1.log 2>&1 & \
-	  eco=$$!; \
-	  wait $$frozen; frozen_status=$$?; wait $$eco; eco_status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff/isu_slice.log; \
+	  frozen=$${PIPESTATUS[0]}; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff/isu_slice_eco1.log; \
+	  eco=$${PIPESTATUS[0]}; \
 	  $(MAKE) own-checks; own=$$?; $(MAKE) own-checks-eco1; own_eco=$$?; \
-	  tail -1 $(BUILD_DIR)/signoff/isu_slice.log $(BUILD_DIR)/signoff/isu_slice_eco1.log; \
-	  exit $$(( frozen_status || eco_status || own || own_eco ))
+	  tail -n 1 $(BUILD_DIR)/signoff/isu_slice.log $(BUILD_DIR)/signoff/isu_slice_eco1.log; \
+	  exit $$(( frozen || eco || own || own_eco ))
 
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=

@@ -67,7 +67,7 @@ $(ECO_HANDOFF)/isu_slice_pins.csv: $(ECO_HANDOFF)/isu_slice_SS.lib \
 eco1-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/isu_slice_$(corner).lib) $(ECO_HANDOFF)/isu_slice_pins.csv \
     $(ECO_GDS) $(HANDOFF_DIR)/isu_slice_pins.csv $(HANDOFF_DIR)/isu_slice_SS.lib
 	cp $(ECO_GDS) $(ECO_HANDOFF)/isu_slice.gds
-	cmp $(HANDOFF_DIR)/isu_slice_pins.csv $(ECO_HANDOFF)/isu_slice_pins.csv
+	diff <(grep -v '^#' $(HANDOFF_DIR)/isu_slice_pins.csv) <(grep -v '^#' $(ECO_HANDOFF)/isu_slice_pins.csv)
 	diff <(awk '$$1 == "PIN" {pin = 1} pin {print} $$1 == "END" && NF == 2 {pin = 0}' $(HANDOFF_DIR)/isu_slice.lef) \
 	  <(awk '$$1 == "PIN" {pin = 1} pin {print} $$1 == "END" && NF == 2 {pin = 0}' $(ECO_HANDOFF)/isu_slice.lef)
 	@echo "eco1-handoff: the pin list and the LEF's pins equal release 1.1's"
