@@ -390,16 +390,26 @@ release 1.1, so for you it is a change of function only:
   shapes, pin order, outline, clock tree and every placed cell of release
   1.1.
 * The clock tree is unchanged, cell for cell. The clock arrivals at the
-  registers are those of release 1.1 (``make check-clock`` on both: mean
-  298.8 ps at SS and 193.3 ps at FF).
-* Port timing and the supply are unchanged: the ECO's cells sit around the
-  counters, away from the edges, and the grid is release 1.1's.
+  registers are those of release 1.1 within 0.1 ps (the project's clock
+  check on both: mean 298.8 ps at SS and 193.3 ps at FF, latest register
+  331.2 ps at SS against 331.1 ps), since the router moved a few clock
+  wires beside the changed nets.
+* Port timing is unchanged but for the ready outputs (``bundle_ready``,
+  ``const_ready``, ``fetch_ready``), whose worst path comes from ``rst_n``
+  through the core reset, which now also feeds the new counter logic. In
+  the Liberty views their setup slack is 8.6 ps smaller at SS (6.2 ps at TT
+  and 5.2 ps at FF), and sign-off's output setup at SS is +52.6 ps against
+  +57.0 ps in release 1.1. Every other port group moved by 0.3 ps at most.
+  ``make check-abstract-eco1`` holds each view of the ECO to its routed
+  block within 1.0 ps, as for release 1.1.
+* The supply is unchanged: the grid and the feed points are release 1.1's.
 
 Open items
 ----------
 
-The block is not signed off. This item is open, and stands in
-``signoff/pending`` with its figure (run 19, whose layout equals run 17's):
+The block is not signed off, in either release. This item is open, and
+stands in ``signoff/pending`` with its figure (run 19, whose layout equals
+run 17's and run 20's; the ECO of release 1.2 reads the same in run 20b):
 
 .. list-table::
    :header-rows: 1

@@ -231,3 +231,36 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - 95,122
      - 12,918
      - ``r19_release.rst``
+   * - 20a-f
+     - working tree before 9c5800d
+     - ECO trials on the routed release 1.1 database, each to the routed and extracted ECO database (flow timing)
+     - -266.3 to +28.1 (routed, ECO)
+     - 
+     - -41.4 to +15.1
+     - 
+     - 0 router
+     - 
+     - 
+     - ``r20_eco1.rst``
+   * - 20
+     - 86049e6
+     - whole ``make signoff`` from a clean checkout: release 1.1 (layout equal to run 19's) and the first ECO; release 1.1 signed off, the ECO's sign-off run stopped by the kernel for memory
+     - release 1.1 as run 19; ECO +10.6 (routed)
+     - 0
+     - +15.1 (ECO, routed)
+     - 0
+     - 0 router; sign-off DRC passed (release 1.1)
+     - 95,122
+     - 12,918
+     - ``r20_eco1.rst``
+   * - 20b
+     - 86049e6
+     - the ECO's whole sign-off run again, alone, in run 20's checkout
+     - sign-off +27.6
+     - 0
+     - sign-off +13.2
+     - 0
+     - sign-off DRC passed in three draws
+     - 95,111
+     - 12,912
+     - ``r20_eco1.rst``
