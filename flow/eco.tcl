@@ -385,7 +385,6 @@ foreach inst $held {
 # Put the fill back wherever no new cell stands
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set occupied [dict create]
-set start_count [dict size $start_places]
 foreach inst [$block getInsts] {
   if {![dict exists $start_places [$inst getName]]} {
     set box [$inst getBBox]
