@@ -85,6 +85,10 @@ synthesizes the patched RTL, builds the counters' new next-state logic into
 the routed database with every start cell locked, removes the logic left
 without a load, repairs the new logic alone, routes the changed nets and
 fills (specification, section "Functional ECOs"; runs/r20_eco1.rst).
+The later commits change the order of the two sign-off runs in `make
+signoff`, the pin-list compare of `make handoff` (which skips the list's
+title line, as it did in run 20's checkout), the picture script, one unused
+line of the ECO stage (its final DEF stays equal to run 20's) and documents.
 
 ![The counters' window after the ECO](doc/isu_slice_eco1_window.png)
 
