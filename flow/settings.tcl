@@ -83,13 +83,6 @@ set BANK_PATTERN {u_bank_([xyzw])_([01])[./]u_ram$}
 set CONST_PATTERN {const}
 set BANK_COLUMNS {x y z w}
 set MIRRORED_COLUMNS {x z}
-# Corner pairs, west bank first; the west bank turns its pins east
-set BANK_CORNERS {
-  south_west {x1 y1}
-  north_west {x0 y0}
-  south_east {z1 w1}
-  north_east {z0 w0}
-}
 set MACRO_HALO 1.08
 # Keep abutting macros apart: the router found M4 spacing faults where the
 # y and z columns and the stacked banks touched.
@@ -109,19 +102,10 @@ set LOGIC_GROUPS {
 set PLACEABLE_DENSITY 0.65
 
 # Floorplan: pins
-# The west and east pins stand between the corner pairs, on M4 and between
-# the M6 straps on M6. The east edge has too many pins for that stretch, and
-# its M6 pins also stand in front of the east pairs, whose SRAMs block only
-# M1 to M4.
-set PIN_STEPS {
-  west {M4 0.144 M6 0.192}
-  east {M4 0.144 M6 0.128}
-}
-set PIN_OVER_MACROS {east M6}
+set PIN_LAYER_SIDE M4
 set PIN_LAYER_TOP M5
+set PIN_STEP_SIDE 0.192
 set PIN_STEP_TOP 0.192
-set PIN_MACRO_CLEARANCE 0.5
-set PIN_STRAP_CLEARANCE 0.1
 
 # Power grid
 # The top level can join the block only on M7 at its edges, since no layer

@@ -264,3 +264,25 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - 95,111
      - 12,912
      - ``r20_eco1.rst``
+   * - 21
+     - 01fb960
+     - whole ``make signoff`` from a clean checkout, the two sign-off runs one after the other: both SIGNOFF OPEN with the drop alone open, in 6 h 37 min
+     - as runs 19 and 20b
+     - 0
+     - as runs 19 and 20b
+     - 0
+     - as runs 19 and 20b
+     - 
+     - 
+     - ``r21_clean_signoff.rst``
+   * - 22
+     - b2a1459
+     - trial layout with the SRAMs in the corners, routed, with sign-off's power and drop checks: VDD 2.90%, VSS 2.93%
+     - +73.8 (routed)
+     - 0
+     - +17.8
+     - 0
+     - 0 router
+     - 92,185
+     - 12,545
+     - ``r22_corner_trial.rst``
