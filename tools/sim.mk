@@ -85,3 +85,38 @@ eco1-saturate-selftest: eco1-sources
 	  > $(ECO_DIR)/sim/saturate_frozen_rtl.log 2>&1
 	grep -m1 'BENCH FAIL: ILLEGAL_0 read 0, expected 65535' $(ECO_DIR)/sim/saturate_frozen_rtl.log
 	@echo "eco1-saturate-selftest: the saturation test failed on the release 1.1 RTL"
+
+# Collector capture check, bound into the slice beside the bench
+# Sign-off's bench may not reach inside the design, so the check has a file list of its own and runs here.
+COLLECTOR_DIR ?= $(SIM_ROOT)/build/collector
+COLLECTOR_SOURCES := $(SIM_SOURCES) -f tb/collector_check.f
+COLLECTOR_RUNS = $(shell cd $(SIM_ROOT) && $(PYTHON) -c 'import json; \
+  print(" ".join(run.lstrip("+").replace(" +", ":") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# Capture that each patched copy of the RTL adds, and the run that shows it
+COLLECTOR_CASES := m99 m104
+COLLECTOR_FAIL_m99 := u_collector_pair0.g_set[0].g_group[2].g_cycle[0] captured
+COLLECTOR_FAIL_m104 := u_collector_pair1.g_set[1].g_group[3].g_cycle[2] captured
+COLLECTOR_SELFTEST_RUN := +test=random +seed=1
+
+.PHONY: collector-check collector-check-selftest $(addprefix collector-selftest-,$(COLLECTOR_CASES))
+
+collector-check:
+	$(MAKE) --no-print-directory sim SIM_DIR=$(COLLECTOR_DIR) SIM_SOURCES="$(COLLECTOR_SOURCES)" SIM_RUNS="$(COLLECTOR_RUNS)"
+
+# Copy the RTL and apply one case's patch to the copy
+$(COLLECTOR_DIR)/%/rtl.f: $(SIM_ROOT)/tests/cases/collector_%.patch $(wildcard $(SIM_ROOT)/rtl/*.sv) $(SIM_ROOT)/rtl/files.f
+	rm -rf $(COLLECTOR_DIR)/$* && mkdir -p $(COLLECTOR_DIR)/$*
+	cp -r $(SIM_ROOT)/rtl $(COLLECTOR_DIR)/$*/
+	patch -p1 -d $(COLLECTOR_DIR)/$* < $<
+	sed 's|^rtl/|$(COLLECTOR_DIR)/$*/rtl/|' $(SIM_ROOT)/rtl/files.f > $@
+
+# The check must fail on each patched copy at the capture that its patch adds
+$(addprefix collector-selftest-,$(COLLECTOR_CASES)): collector-selftest-%: $(COLLECTOR_DIR)/%/rtl.f
+	cd $(SIM_ROOT) && ! poppy sim --timescale 1ns/1ps --threads 1 --cache $(COLLECTOR_DIR)/$*/poppy_cache \
+	  -f $< -f tb/bench.f -f tb/collector_check.f --top $(SIM_TOP) --seed $(SIM_SEED) $(COLLECTOR_SELFTEST_RUN) \
+	  +period_ns=$(SIM_PERIOD_NS) > $(COLLECTOR_DIR)/$*/selftest.log 2>&1
+	grep -m1 -F 'BENCH FAIL: $(COLLECTOR_FAIL_$*)' $(COLLECTOR_DIR)/$*/selftest.log
+	@echo "collector-check-selftest: the check failed on the $* copy of the RTL"
+
+collector-check-selftest: $(addprefix collector-selftest-,$(COLLECTOR_CASES))
