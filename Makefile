@@ -14,7 +14,7 @@ include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/isu_slice.toml
 
-.PHONY: help ci ci-signoff ci-eco ci-crossing ci-flow early signoff own-checks own-checks-eco1
+.PHONY: help ci ci-signoff ci-eco ci-crossing ci-collector ci-flow early signoff own-checks own-checks-eco1
 
 help:
 	@echo "make bench       testbench runs on the RTL"
@@ -22,15 +22,19 @@ help:
 	@echo "make place       floorplan, grid, scan and placement"
 	@echo "make crossing-sim       crossing test of the AHB slave against resets, three seeds"
 	@echo "make crossing-selftest  the same test with 3 ns resets, which must fail"
+	@echo "make collector-check    every bench run with the collector capture check bound into the slice"
+	@echo "make collector-check-selftest  the same check on two patched copies of the RTL, which must fail"
 	@echo "make ci          the checks that run on every landing"
 	@echo "make eco1        the first ECO on the routed release 1.1 block"
 	@echo "make eco1-sim    every bench run and the saturation test on the ECO's patched RTL"
 	@echo "make signoff     every level from RTL to GDS, the ECO included, then sign-off and the own target checks"
 
 # Checks on every landing
-ci: ci-signoff ci-eco ci-crossing ci-flow
+ci: ci-signoff ci-eco ci-crossing ci-collector ci-flow
 
 ci-crossing: crossing-sim crossing-selftest
+
+ci-collector: collector-check collector-check-selftest
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci

@@ -827,6 +827,13 @@ The testbench also fails a run in which it breaks a rule of the interface
 itself: a reset held for less than 20 ns, or a base written while its
 wavefront has a bundle in flight or a fetch beat queued or on its way.
 
+A checker bound into the slice beside the testbench (``make collector-check``)
+repeats every run and fails it when an operand collector captures in a cycle
+in which its bank was not read for the bundle that it holds. It stays out of
+sign-off's testbench, because it watches signals inside the design. It must
+fail on two patched copies of the RTL whose collectors capture once too often
+(``make collector-check-selftest``).
+
 A second testbench runs the AHB slave alone against resets of either clock
 domain at random times (``make crossing-sim``). In it each synchronizer is
 replaced by a model that lets a changed input arrive one edge late at

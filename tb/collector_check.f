@@ -1,0 +1,1 @@
+tb/isu_collector_check.sv
