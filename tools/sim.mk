@@ -10,7 +10,7 @@ SIM_SEED ?= 1
 # One word a run, its plusargs joined by ':'
 SIM_RUNS ?= test=workload test=random:seed=1 test=random:seed=2 test=random:seed=3 \
             test=forward test=fetch test=illegal test=meet test=core_reset \
-            test=fabric_reset test=ahb test=ready
+            test=fabric_reset test=ahb test=ready test=saturate
 
 SIM_SOURCES := -f rtl/files.f -f tb/bench.f
 SIM_DEPENDS := $(wildcard $(SIM_ROOT)/rtl/*.sv $(SIM_ROOT)/rtl/files.f $(SIM_ROOT)/tb/*.sv \
@@ -67,24 +67,6 @@ sim-verilator: $(VERILATOR_BIN)
 	  fi; \
 	done; \
 	exit $$failed
-
-# First ECO: every bench run and the saturation test on the patched RTL in Poppy
-ECO_SIM_RUNS ?= $(SIM_RUNS) test=saturate
-
-.PHONY: eco1-sim eco1-saturate-selftest
-
-eco1-sim: eco1-sources
-	$(MAKE) --no-print-directory sim SIM_ROOT=$(ECO_SRC) SIM_DIR=$(ECO_DIR)/sim SIM_RUNS="$(ECO_SIM_RUNS)"
-
-# The saturation test must fail on the release 1.1 RTL, which wraps at 16 bits
-eco1-saturate-selftest: eco1-sources
-	@mkdir -p $(ECO_DIR)/sim
-	sed 's|^rtl/|$(SIM_ROOT)/rtl/|' $(SIM_ROOT)/rtl/files.f > $(ECO_DIR)/sim/frozen_rtl.f
-	cd $(ECO_SRC) && ! poppy sim --timescale 1ns/1ps --threads 1 --cache $(ECO_DIR)/sim/poppy_cache \
-	  -f $(ECO_DIR)/sim/frozen_rtl.f -f tb/bench.f --top $(SIM_TOP) --seed 1 +test=saturate +period_ns=$(SIM_PERIOD_NS) \
-	  > $(ECO_DIR)/sim/saturate_frozen_rtl.log 2>&1
-	grep -m1 'BENCH FAIL: ILLEGAL_0 read 0, expected 65535' $(ECO_DIR)/sim/saturate_frozen_rtl.log
-	@echo "eco1-saturate-selftest: the saturation test failed on the release 1.1 RTL"
 
 # Collector capture check, bound into the slice beside the bench
 # Sign-off's bench may not reach inside the design, so the check has a file list of its own and runs here.

@@ -15,12 +15,3 @@ $(RESULTS_DIR)/1_synth.v: $(foreach file,$(addprefix $(FLOW_ROOT)/,$(RTL_FILES) 
 synth: $(RESULTS_DIR)/1_synth.v
 .PHONY: synth
 
-# Synthesize the first ECO's patched RTL in its copy of the sources, with the same script
-$(ECO_DIR)/1_synth.v: $(foreach file,$(addprefix $(ECO_SRC)/,$(RTL_FILES) rtl/files.f constraints/isu_slice_func.sdc) \
-    $(addprefix $(FLOW_ROOT)/,tools/synth.tcl tools/synth.mk),$(call stamp,$(file)))
-	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	cd $(ECO_SRC) && $(SYNTH_EXE) $(FLOW_ROOT)/tools/synth.tcl $(ECO_DIR) $(SYNTH_THREADS) > $(ECO_LOGS)/1_synth.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/1_synth.log; exit 1; }
-	grep -A4 '^cells\|^registers\|^area\|^worst' $(ECO_LOGS)/1_synth.log | head -12 | tee $(ECO_REPORTS)/1_synth.rpt
-
-eco1-synth: $(ECO_DIR)/1_synth.v
