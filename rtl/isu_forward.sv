@@ -25,7 +25,6 @@ module isu_forward (
 );
 
   // Result register
-  logic         result_clk;
   logic         result_load;
   logic [319:0] result_q;
 
@@ -54,15 +53,23 @@ module isu_forward (
   // Take res_data for quarter q at E13+q of every bundle
   assign result_load = (phase == 2'd0) ? stage_valid[2] : stage_valid[3];
 
-  isu_clock_gate u_result_gate (
-    .clk       (clk),
-    .enable    (result_load),
-    .scan_en   (scan_en),
-    .gated_clk (result_clk)
-  );
+  // Give each lane's results a gate of its own, as for the operand register
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    logic         lane_clk;
+    logic [159:0] lane_q;
 
-  always_ff @(posedge result_clk) begin
-    result_q <= res_data;
+    isu_clock_gate u_result_gate (
+      .clk       (clk),
+      .enable    (result_load),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      lane_q <= res_data[160*l +: 160];
+    end
+
+    assign result_q[160*l +: 160] = lane_q;
   end
 
   // Pick the entry tagged with the wavefront, else an empty one, else the older one

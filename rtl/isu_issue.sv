@@ -79,10 +79,30 @@ module isu_issue (
   );
 
   always_ff @(posedge operand_clk) begin
-    operand_q <= modified;
     opcode_q <= issue_opcode;
     wave_q <= issue_wave;
     quarter_q <= phase - 2'd1;
+  end
+
+  // Give each lane's operands a gate of its own
+  // A lane's operand registers stand beside its half of the east edge. Behind
+  // one gate for both lanes, 1,005 registers spread over 206 um of the die.
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    logic         lane_clk;
+    logic [479:0] lane_q;
+
+    isu_clock_gate u_lane_gate (
+      .clk       (clk),
+      .enable    (stage_valid[1]),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      lane_q <= modified[480*l +: 480];
+    end
+
+    assign operand_q[480*l +: 480] = lane_q;
   end
 
   always_ff @(posedge clk) begin

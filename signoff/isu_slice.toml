@@ -17,6 +17,13 @@ gds = "build/isu_slice/$layout.gds"
 [platform]
 lef = ["build/tech/asap7_tech_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
 
+# The saturation run, an extra bench because a bench has at most twelve runs
+[[extra_bench]]
+top = "isu_slice_tb"
+files = ["tb/isu_model.sv", "tb/isu_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=saturate"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/isu_slice_func.sdc"]

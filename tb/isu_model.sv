@@ -36,6 +36,9 @@ package isu_model_pkg;
   // Operand check that accepts either of two values
   localparam byte EITHER = 2;
 
+  // ILLEGAL_w holds at its top value
+  localparam int ILLEGAL_LIMIT = 65535;
+
   typedef struct {
     logic         rst_n;
     logic         bundle_valid;
@@ -296,6 +299,44 @@ package isu_model_pkg;
       return frame;
     endfunction
 
+    // Illegal bundles of a wave accepted before a time, or at it when inclusive
+    function int illegal_before(int wave, real time_limit, bit inclusive);
+      int low;
+      int high;
+      low = 0;
+      high = illegal_times[wave].size();
+      while (low < high) begin
+        int middle;
+        middle = (low + high) / 2;
+        if (illegal_times[wave][middle] < time_limit
+            || (inclusive && illegal_times[wave][middle] == time_limit)) low = middle + 1;
+        else high = middle;
+      end
+      return low;
+    endfunction
+
+    function int illegal_between(int wave, real from, real to);
+      if (to < from) return 0;
+      return illegal_before(wave, to, 1) - illegal_before(wave, from, 0);
+    endfunction
+
+    // Value of ILLEGAL_w once every bundle accepted from a time on has been counted
+    function int illegal_since(int wave, real from);
+      int count;
+      count = illegal_times[wave].size() - illegal_before(wave, from, 0);
+      return (count > ILLEGAL_LIMIT) ? ILLEGAL_LIMIT : count;
+    endfunction
+
+    // Range of a read whose window starts at first and ends at last, after a clear that took clear_first to
+    // clear_last. A bundle counts for sure once margin has passed since its acceptance.
+    function void illegal_range(int wave, real clear_first, real clear_last, real first, real last, real margin,
+                                output int low, output int high);
+      low = illegal_between(wave, clear_last, first - margin);
+      high = illegal_between(wave, clear_first - margin, last);
+      if (low > ILLEGAL_LIMIT) low = ILLEGAL_LIMIT;
+      if (high > ILLEGAL_LIMIT) high = ILLEGAL_LIMIT;
+    endfunction
+
     // First edge at or after a cycle that has the given position
     function longint edge_at_position(longint from, int wanted);
       longint target;
@@ -373,6 +414,7 @@ package isu_model_pkg;
 
     // Source values that do not depend on previous results
     function void read_sources(bundle_record record);
+      if (!record.legal) return;
       for (int s = 0; s < 5; s++) begin
         operation_t op;
         op = slot_operation(record.data, s);
@@ -389,8 +431,7 @@ package isu_model_pkg;
               value = 32'd0;
               alternate = 32'd0;
               mode = 1;
-              if (!record.legal) mode = 0;
-              else if (op.opcode == 8'd0) value = 32'd0;
+              if (op.opcode == 8'd0) value = 32'd0;
               else begin
                 case (int'(src.kind))
                   KIND_REGISTER: begin
@@ -460,6 +501,10 @@ package isu_model_pkg;
       expect_opcode = bundle_opcodes(record.data);
       expect_exact = '0;
       expect_either = '0;
+
+      // Skip the operands of an illegal bundle, which are not specified
+      if (!record.legal) return;
+
       for (int l = 0; l < 2; l++)
         for (int s = 0; s < 5; s++) begin
           operation_t op;
