@@ -403,7 +403,11 @@ Scan and clock gating
 
 Every group of registers that shares an enable (collector sets, store entries,
 fetch entries and the operand register) is clocked through an ``ICGx*`` cell
-behind ``isu_clock_gate``, with its test enable on ``scan_en``. Each SRAM is
+behind ``isu_clock_gate``, with its test enable on ``scan_en``. The operand
+register and the result register have a gate for each lane, because each
+lane's registers stand beside its own half of the east edge. With one gate
+for both lanes, the operand register's 1,005 registers spread over 206 um
+behind a single gate in run 23. Each SRAM is
 clocked the same way through a gate in its wrapper, enabled by its chip
 enable. The macro's view charges 2.7 pJ on every clock edge pair whether the
 macro is enabled or not, which was 27 mW of the block's 90.7 mW in run 10,
@@ -427,11 +431,15 @@ span at most 25 um. A leaf drove two flops 84 um apart in run 9, and with a
 bound of 40 um one drove flops 26 um from its buffer across the z-w channel
 in run 14, and in both the routed clock slew at TT broke the 60 ps limit. The clock pins of the SRAMs'
 gates are taken off the net while the tree is built, and each gate is then
-hung on the register tree through a buffer of its own, at the tap within
-40 um whose latency comes closest to 60 ps before the mean register arrival
-at SS. An early clock covers part of the 50 ps input hold time of the SRAMs.
-The gate and its buffer add their own delay, and the taps near an SRAM are
-late ones. In run 17 the clock tree stage put the SRAMs at 226 to 337 ps at
+hung on the register tree through a buffer of its own. Its tap is the
+nearest tree net whose latency lies within 10 ps of 60 ps before the mean
+register arrival at SS, searched within 40 um of the SRAM and then within
+80, 120 and 160 um. Failing one, the net of the closest latency within
+160 um is taken. In run 22 the SRAMs stood in the corners with no early net
+within 40 um, and a search over the whole die put five SRAM buffers at the
+root, up to 130 um from their SRAMs. An early clock covers part of the
+50 ps input hold time of the SRAMs. The gate and its buffer add their own
+delay, and the taps near an SRAM are late ones. In run 17 the clock tree stage put the SRAMs at 226 to 337 ps at
 SS, before routing, against a mean register arrival of 297.7 ps, and the hold
 repair covers the rest.
 The gate is sized up to ``ICGx4`` for the SRAM's 25 fF clock pin.
@@ -454,85 +462,112 @@ Floorplan
 ---------
 
 The plan estimated about 23,000 um2 of cells and macros, of which the macros
-take 12,640 um2. Synthesis gives 7,213 um2 of cells (7,211 um2 before the SRAM
-clock gates), which scan flops, taps, port buffers and repair take to about
-11,300 um2 in placement. The floorplan therefore sizes the core from the
-synthesized cell area times 1.57, so that utilization is 47% after placement:
-(7,213 x 1.57 + 12,640) / 0.47 = 50,997 um2, a core of 178.5 x 285.7 um
-(aspect 1.60) inside a die of 182.8 x 290.0 um (53,021 um2, against the
-outline goal of at most 53,700 um2). The long edges face west and east.
+take 12,640 um2. Synthesis gives 7,265 um2 of cells in release 2.0 (7,213 um2
+in release 1.1), which scan flops, taps, port buffers and repair take to
+about 11,400 um2 in placement. The floorplan therefore sizes the core from
+the synthesized cell area times 1.57, so that utilization is 47% after
+placement: (7,265 x 1.57 + 12,640) / 0.47 = 51,162 um2, a core of
+178.8 x 286.2 um (aspect 1.60) inside a die of 183.1 x 290.5 um (53,198 um2,
+against the outline goal of at most 53,700 um2). The long edges face west
+and east.
+
+The SRAMs draw about two thirds of the supply current (52 of 77 mW in the
+workload), and the top level feeds the grid only at the block's edges, so
+the SRAMs stand against the edges. Two banks stand in each corner of the
+core, flush with the north or south edge and with the west or east edge,
+and face one logic channel with their pins. The two constant banks stand at
+the middle of the south and north edges. The logic fills the cross-shaped
+rest of the core.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Contents
-   * - West strip
-     - Intake, decode and fetch queue, beside the sequencer
-   * - Bank field
-     - Four bank columns with two logic channels
-   * - North edge
-     - AHB slave, crossings, clock, reset and scan ports
-   * - East region
-     - Crossbar, previous-result store, result register and operand
-       register, with lane 0 in the north half and lane 1 in the south half
+   * - South-west and north-west corners
+     - Banks x and y of quarter pair 1 (south) and quarter pair 0 (north),
+       with a channel between them
+   * - South-east and north-east corners
+     - Banks z and w of quarter pair 1 (south) and quarter pair 0 (north),
+       with a channel between them
+   * - Middle of the south and north edges
+     - The constant banks ``u_const_xy`` (south) and ``u_const_zw`` (north)
+   * - Middle band, 84 to 202.2 um
+     - Intake, decode and fetch queue towards the west edge, the collectors,
+       the crossbar, the previous-result store and the operand register
+       towards the east edge
+   * - Middle column, 49.7 to 129.0 um
+     - The AHB slave and the core reset near the north edge, and logic that
+       the placer spreads there
 
-The banks stand in four columns west of centre. Each column holds the two banks
-of one component, quarter pair 0 above quarter pair 1, and the two constant
-banks sit below the x and y banks. Columns x and y face each other across a
-logic channel, and so do columns z and w. The macros have their pins on the
-west edge. The x and z columns are mirrored (MY) to turn every pin edge
-towards its channel. The collectors and quarter selects of each component are
-placed in its channel.
+The macros have their pins on their west edge. In each corner pair the
+west bank is mirrored (MY), so that both pin edges face the channel. The x
+and z banks are therefore mirrored and the y and w banks are not. The
+constant banks are mirrored too, which turns their pins to the east.
 
 Every macro has a keep-out of 1.08 um, and no row beside a macro is narrower
-than 14 um, so that every row gets its tap cells. Macros that would abut (the
-back-to-back y and z columns, and the banks stacked in a column) stand 0.54 um
-apart, because their M4 pins break the spacing rule when they touch. The
-channels and the west strip are sized from their cell area at a placeable
-density of 65%, and each comes out at this minimum. The bank field then ends
-at (14 + 1.08) + 4 x 16.72 + 2 x (14 + 2 x 1.08) + 0.54 = 115.0 um from the
-west edge of the core, and the east region is 63.6 um wide. The columns stand
-on the south edge of the core and reach 211.2 um, which leaves a strip of
-75 um along the north edge for the AHB slave and for logic that the placer
-spreads there.
+than 14 um, so that every row gets its tap cells. The rows in a channel are
+cut to whole sites of 0.054 um at both macro edges, which can cost a site at
+each end, so a channel is 14 + 2 x 1.08 + 2 x 0.054 = 16.268 um, 16.308 um on
+the site grid, and a corner pair 2 x 16.72 + 16.308 = 49.748 um. The banks
+are 84 um high, which leaves a middle band of 286.2 - 2 x 84 = 118.2 um
+between the south and north pairs, and a middle column of
+178.794 - 2 x 49.748 = 79.3 um between the west and east pairs. A constant
+bank at the middle of that column leaves 31.3 um of rows on each side of
+it.
 
 The macros block M1 to M4, which leaves M6 as the only horizontal routing
-layer over a column. The quarter-selected read data, 12 reads x 2 lanes x 32
-bits = 768 bits in each cycle, cross the columns east of their channel on M6,
-in the bands that the straps leave free. This is a first plan, and it is
-judged by the congestion map at global route.
+layer over a bank. The read data leave each corner through its channel and
+over the inner bank on M6, to the collectors and the crossbar in the middle
+band. The placer takes the collectors close to the crossbar, because each
+collector feeds the crossbar with three times as many nets as its bank
+feeds the collector. The read paths from the west banks to the crossbar are
+about as long as those of the x column in releases 1.1 and 1.2, and no
+register stage can be added on them, because the write would then come
+after the second-next bundle of the same wavefront has read (section "Issue
+frame"). The trial layout of run 22 had more than 250 ps of setup slack at SS
+on every bank read path.
 
-The pins on the west and east edges are on M4, and those on the north edge
-on M5, at a step of 0.192 um (four M4 tracks). The east edge is the fullest,
-and its pins are closed up to 0.144 um (three tracks) to fit.
+Pins
+~~~~
+
+The west and east pins stand between the corner pairs, on M4 at a step of
+0.144 um (three tracks) and, between the M6 straps, on M6. Each M6 pin keeps
+0.1 um more than the wide-metal spacing from a strap, which the grid stage
+checks. The east edge has too many pins for that stretch, so its M6 pins also
+stand in front of the east pairs, whose SRAMs block only M1 to M4, at a step
+of 0.128 um (two tracks). The north pins are on M5 at 0.192 um, outside the
+north banks. The pins of each edge are spread evenly over its places, in
+order.
 
 .. list-table:: Pins per edge
    :header-rows: 1
 
    * - Edge
      - Pins
-     - Length at 0.192 um
-     - Edge length
+     - Places
+     - Layers
    * - West
      - 859
-     - 165 um
-     - 286 um
+     - 1,101 between the west pairs
+     - M4 at 0.144 um, M6 at 0.192 um
    * - East
      - 1,367
-     - 262 um
-     - 286 um
+     - 2,317
+     - M4 at 0.144 um between the east pairs, M6 at 0.128 um along the edge
    * - North
      - 126
-     - 24 um
-     - 179 um
+     - 431 outside the north banks
+     - M5 at 0.192 um
 
 On the east edge, ``alu_operand``, ``alu_opcode`` and ``res_data`` follow
-the ALU's lane and slot order, so that each lane forms one run. Lane 0 is in
-the north half and lane 1 in the south half. Within a lane each slot, from x to
-t, has its opcode, its three operands and then its result.
-``alu_valid``, ``alu_wave``, ``alu_quarter`` and ``alu_illegal`` serve both
-lanes and are placed between the two runs.
+the ALU's lane and slot order from north to south, so that each lane forms
+one run. Lane 0 is in the north half and lane 1 in the south half. Within a
+lane each slot, from x to t, has its opcode, its three operands and then its
+result. ``alu_valid``, ``alu_wave``, ``alu_quarter`` and ``alu_illegal``
+serve both lanes and are placed between the two runs. On the west edge the
+bundle port comes first from the north, then the fetch return and the
+constant fill.
 
 Power grid
 ----------
@@ -609,16 +644,43 @@ power of the workload run, in which each SRAM draws 1.2 to 1.7 mW of its own
 with its clock gated (2.9 to 3.1 mW in run 10, when it was clocked in every
 cycle).
 
-The target cannot be met with an edge feed within the track limit. Treat
-the mesh as a sheet with a conductance of f / R on each layer, where f is the
-share of the layer's width that one net's straps take and R is about
-0.4 ohm per square on M6 and M7. A rectangle of 183 x 291 um fed on all
-four edges and loaded evenly with 130 mA drops most at its centre. With
-f = 0.067 on M6 and 0.089 on M7, the centre drops about 45 mV (6.5%) before
-the rails and vias add their part. Reaching 21 mV needs f = 0.156 on both
-layers, which closes about 41% of the M7 tracks and 50% of the M6 tracks. The
-drop scales with the current, so the SRAM clock gates, which take the
-workload's power from about 93 mW to about 76 mW, lower it in proportion.
+The load is not even. In the workload the ten SRAMs draw about 52 mW and
+the logic about 22 to 25 mW, so the drop follows the SRAMs' places more than
+the grid. Treat M6 and M7 as one sheet with a conductance of f / R on each
+layer, where f is the share of the layer's width that one net's straps take
+(0.067 on M6 and 0.089 on M7) and R is about 0.4 ohm per square, fed on all
+four edges. Spread each SRAM's current (4 or 2.5 mW plus its own 1.2 to
+1.7 mW) over its footprint and the logic's over the rest of the core. For
+the four bank columns west of centre of releases 1.1 and 1.2 the sheet drops
+55 mV, against the 42.4 mV that sign-off measured with the rails and vias, so
+the sheet reads 1.3 times high. Scaled by 0.77, it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM placement
+     - Estimated worst drop
+   * - Four columns west of centre (releases 1.1 and 1.2)
+     - 42 mV, 6.1%
+   * - Bands of four banks along the north and south edges
+     - 25 mV, 3.6%
+   * - Two banks in each corner, facing one channel, with the constant
+       banks at the middle of the north and south edges
+     - 19 mV, 2.7%
+
+An even load of the same total would drop about 45 mV at the centre, and
+meeting 21 mV with it would need 41% of the M7 tracks and 50% of the M6
+tracks, which the 25% limit rules out. Only the corner placement comes near
+the target, so the banks stand in the corners (section "Floorplan").
+
+The trial layout of run 22, with the corner placement and the grid above,
+dropped 20.3 mV (2.90%) on VDD and 20.5 mV (2.93%) on VSS. The worst drop
+moved from the SRAM field into the logic in the middle of the die, where two
+things of that layout raised it. The placer had packed the logic into the
+middle band at its density target of 60%, and the peaks sat on a cluster of
+clock buffers at the centre, among them the buffers of five SRAM clocks
+hung at the root. The release places the logic at a lower density and taps
+each SRAM clock near its SRAM (section "Clock trees").
 The drop figures of each run are in the run records and the README.
 
 Technology set-up and flow
@@ -671,40 +733,15 @@ placement, clock tree, routing and finish), each of which saves its database.
 Floorplan, pin and ECO work are written in Python. The tools that run each
 step are listed in ``tools/README.rst``.
 
-Functional ECOs
-~~~~~~~~~~~~~~~
+Releases
+~~~~~~~~
 
-A change to a released block reaches it as an ECO on the routed database,
-and the frozen RTL and flow stay as they are, so that ``make final`` still
-rebuilds the release. The first ECO (release 1.2) makes the illegal-bundle
-counters hold at 0xFFFF. Its RTL and bench changes are the patches in
-``eco/``, which ``make eco1`` applies to a copy of the sources in
-``build/isu_slice_eco1/src``. The stage then runs in this order:
-
-#. The patched RTL is synthesized with the release's script.
-#. ``flow/eco_cone.py`` walks back from the data input of each changed
-   register (``u_intake.illegal_count_q``) in the new netlist. A net whose
-   gate the release's synthesized netlist also has, on the same inputs, and
-   which the routed netlist still drives from that gate, is taken from the
-   layout. The rest of the cone is new logic.
-#. ``flow/eco.tcl`` opens the routed release database, takes the registers'
-   data inputs off their old logic, builds the new cells and nets, and
-   removes every cell that the change leaves without a load. A reused net is
-   taken from the copy behind its buffers that lies nearest the counters
-   and has at least 60 ps of setup slack, and a net driven from outside the
-   counters' window gets one new buffer of its own.
-#. The new cells are placed in a window 6 um around the counters, whose fill
-   is taken out, with every start cell locked. Repair runs on the new cells
-   and nets alone (setup with a 50 ps margin, hold with 25 ps), since every
-   start cell and net is set to don't-touch.
-#. The fill is put back with its own names wherever no new cell stands, the
-   changed nets are routed incrementally, the rest of the rows are filled,
-   and the GDS is streamed on M1 to M7.
-
-Sign-off judges the ECO with its own configuration,
-``signoff/isu_slice_eco1.toml``, whose frozen table compares it with the
-release's routed DEF, and whose goals bound the cells added and the nets
-rerouted.
+Release 1.1 was the first signed-off layout, and release 1.2 a functional
+ECO on its routed database that made the illegal-bundle counters hold at
+0xFFFF. Both build from commit 01fb960 (``make final`` and ``make eco1``
+there). Release 2.0 is a respin with the SRAMs in the corners
+(section "Floorplan"). It takes release 1.2's change into the RTL and its
+saturation run into the testbench, so it needs no ECO stage.
 
 Targets
 -------
@@ -810,8 +847,8 @@ run is selected by a plusarg.
      - A bundle first presented in the cycle that ends at an accepting edge,
        and the spacing of bundles
 
-From release 1.2 the bench has one more run, ``+test=saturate``, which
-sign-off takes as an extra bench, since a bench has at most twelve runs. It
+The bench has one more run, ``+test=saturate``, which sign-off takes as an
+extra bench, since a bench has at most twelve runs. It
 checks the exact edge at which a clear meets a count on every counter, then
 drives over 65,536 illegal bundles of each of the eight wavefronts through
 the bundle port, taking turns and with legal bundles between them, and
@@ -820,8 +857,7 @@ at 0xFFFF while more illegal bundles arrive, clears two counters at the
 limit and counts again, clears two more in the edge that counts an illegal
 bundle (which leaves 1), and resets the core with the other four at the
 limit. The run takes 2.4 million cycles, about 8 s in the simulator, and
-``make eco1-saturate-selftest`` shows it failing on the release 1.1 RTL at
-the read one past the limit.
+It failed on the release 1.1 RTL at the read one past the limit (run 20).
 
 The testbench also fails a run in which it breaks a rule of the interface
 itself: a reset held for less than 20 ns, or a base written while its

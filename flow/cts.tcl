@@ -137,10 +137,14 @@ foreach net [$block getNets] {
 # Hang each SRAM on the register tree through a buffer of its own
 # The SRAM is to be clocked SRAM_CLOCK_LEAD before the mean register, which
 # covers most of its hold time on its inputs and costs their setup as much.
-# The tap is the nearest tree net within CTS_TAP_TOLERANCE of that latency,
-# or failing one, the nearest net of the closest latency. Only nets within
-# SRAM_TAP_REACH of the SRAM are taken: an early net farther off, such as the
-# root, brings a wire of up to 165 um that makes the SRAM later, not earlier.
+# The tap is the nearest tree net at most twice CTS_TAP_TOLERANCE earlier
+# than that aim, searched first within SRAM_TAP_REACH of the SRAM and then in
+# steps of that reach. An SRAM in a corner of the die has no early net
+# nearby, and taking the net of closest latency anywhere put the buffers of
+# five SRAMs at the root, in the middle of the die, with up to 130 um of wire
+# to their SRAMs (run 22). Failing such a net, the latest net that is still
+# early within the widest reach is taken. A tap is never later than its aim,
+# because delay cells can make up an early clock but not a late one.
 proc sram_clock {pin} {
   set port [lindex [[$pin getNet] getBTerms] 0]
   foreach candidate [all_clocks] {
@@ -153,26 +157,43 @@ proc sram_clock {pin} {
   error "cts: the clock pin of [[$pin getInst] getName] is not on a clock port's net"
 }
 
-proc nearest_tap {clock target x y {reach ""}} {
+proc nearest_tap {clock target x y} {
+  set reach [expr {$::SRAM_TAP_REACH * $::dbu}]
+  foreach steps {1 2 3 4} {
+    set best ""
+    set best_distance ""
+    foreach tap $::taps {
+      lassign $tap net tap_clock tap_latency tap_x tap_y
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      set early [expr {$target - $tap_latency}]
+      if {$tap_clock ne $clock || $distance > $steps * $reach || $early < 0 || $early > 2 * $::CTS_TAP_TOLERANCE} {
+        continue
+      }
+      if {$best eq "" || $distance < $best_distance} {
+        set best $tap
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
   set best ""
   set best_cost ""
-  if {$reach eq ""} {
-    set reach [expr {$::SRAM_TAP_REACH * $::dbu}]
-  }
   foreach tap $::taps {
     lassign $tap net tap_clock tap_latency tap_x tap_y
-    if {$tap_clock ne $clock || abs($tap_x - $x) + abs($tap_y - $y) > $reach} {
+    if {$tap_clock ne $clock || abs($tap_x - $x) + abs($tap_y - $y) > 4 * $reach} {
       continue
     }
-    set miss [expr {abs($tap_latency - $target)}]
-    set cost [expr {($miss > $::CTS_TAP_TOLERANCE ? 1e6 * $miss : 0) + abs($tap_x - $x) + abs($tap_y - $y)}]
+    set miss [expr {$target - $tap_latency}]
+    set cost [expr {$miss >= 0 ? $miss : 1e6 - $miss}]
     if {$best eq "" || $cost < $best_cost} {
       set best $tap
       set best_cost $cost
     }
   }
   if {$best eq ""} {
-    return [nearest_tap $clock $target $x $y 1e12]
+    error "cts: no tree net of $clock within [expr {4 * $::SRAM_TAP_REACH}] um of an SRAM at ([expr {$x / $::dbu}], [expr {$y / $::dbu}])"
   }
   return $best
 }
@@ -208,12 +229,64 @@ foreach round {1 2} {
     lassign [nearest_tap $clock $aim $pin_x $pin_y] net tap_clock tap_latency x y
     set tap_latency_of($buffer) $tap_latency
     $input connect $net
+
+    # Place the buffer SRAM_BUFFER_STEP from its tap towards its SRAM
+    # Several SRAMs can share one early tap, and with their buffers side by
+    # side at it, the current that charges their long wires raised the drop
+    # there by 5 mV over its surroundings (run 23).
+    set distance [expr {hypot($pin_x - $x, $pin_y - $y)}]
+    set step [expr {min($SRAM_BUFFER_STEP * $dbu, $distance)}]
+    if {$distance > 0} {
+      set x [expr {$x + ($pin_x - $x) * $step / $distance}]
+      set y [expr {$y + ($pin_y - $y) * $step / $distance}]
+    }
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
   }
   detailed_placement
   estimate_parasitics -placement
 }
+
+# Pad each early SRAM clock with delay cells up to its target
+# The tree's levels lie 60 to 90 ps apart, so a tap rarely lands within the
+# tolerance, and the next later level clocked the SRAMs up to 45 ps late. A
+# cell that takes the clock further from its target than it was is taken out
+# again.
+set delay_master [$db findMaster $SRAM_CLOCK_DELAY_CELL]
+set delays 0
+foreach sram $srams {
+  lassign $sram pin buffer clock target pin_x pin_y sram_pin
+  for {set added 0} {$added < $SRAM_CLOCK_DELAY_LIMIT} {incr added} {
+    set early [expr {$target - [latency $sram_pin]}]
+    if {$early <= $CTS_TAP_TOLERANCE} {
+      break
+    }
+    set net [$pin getNet]
+    set cell [odb::dbInst_create $block $delay_master "sram_clock_delay_${delays}"]
+    set delayed [odb::dbNet_create $block "sram_clock_delayed_${delays}"]
+    $delayed setSigType CLOCK
+    $pin disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $delayed
+    $pin connect $delayed
+    lassign [$pin getAvgXY] found x y
+    $cell setLocation [expr {round($x)}] [expr {round($y)}]
+    $cell setPlacementStatus PLACED
+    estimate_parasitics -placement
+    if {abs($target - [latency $sram_pin]) >= $early} {
+      $pin disconnect
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $delayed
+      $pin connect $net
+      estimate_parasitics -placement
+      break
+    }
+    incr delays
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $delays delay cells on the SRAM clocks"
 
 set report [open $REPORTS_DIR/5_cts_sram_taps.rpt w]
 foreach sram $srams {

@@ -15,10 +15,10 @@ import klayout.db as db
 
 # Units, in legend order
 UNIT_COLOURS = {
-    "west": ("INTAKE, FETCH, BANK CTRL", (0.93, 0.55, 0.16)),
-    "channel": ("COLLECTORS", (0.30, 0.64, 0.29)),
-    "east": ("CROSSBAR, FORWARD, ISSUE", (0.25, 0.49, 0.76)),
-    "north": ("AHB SLAVE, RESET", (0.64, 0.38, 0.70)),
+    "intake": ("INTAKE, FETCH, BANK CTRL", (0.93, 0.55, 0.16)),
+    "collectors": ("COLLECTORS", (0.30, 0.64, 0.29)),
+    "crossbar": ("CROSSBAR, FORWARD, ISSUE", (0.25, 0.49, 0.76)),
+    "ahb": ("AHB SLAVE, RESET", (0.64, 0.38, 0.70)),
     "buffer": ("CLOCK AND REPAIR BUFFERS", (0.72, 0.72, 0.72)),
 }
 
@@ -395,15 +395,14 @@ def main():
     srams = [(sram_label(name, bank_pattern, const_pattern), cells.pop(name)[1:]) for name in blocks]
 
     # Sort the cells into units
-    # Logic outside every register's cone counts as east, as in the floorplan.
+    # Logic outside every register's cone counts with the crossbar, as in the floorplan.
     owner = find_units(cells, masters, nets, groups)
     units = {}
     for name in cells:
         if name.startswith(BUFFER_PREFIXES):
             units[name] = "buffer"
         else:
-            group = owner.get(name, "east")
-            units[name] = "channel" if group.startswith("channel") else group
+            units[name] = owner.get(name, "crossbar")
     counts = [f"{sum(1 for value in units.values() if value == unit)} {unit}" for unit in UNIT_COLOURS]
     print(f"draw_overview: cells by unit: {', '.join(counts)}")
     counts = [f"{sum(1 for strap in straps if strap[0] == layer)} {layer}" for layer in STRAP_LAYERS]

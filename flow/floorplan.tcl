@@ -26,6 +26,14 @@ set groups {}
 foreach {group patterns} $LOGIC_GROUPS {
   lappend groups "\"$group\": [json_list $patterns]"
 }
+set corners {}
+foreach {corner members} $BANK_CORNERS {
+  lappend corners "\"$corner\": [json_list $members]"
+}
+set pin_steps {}
+foreach {edge steps} $PIN_STEPS {
+  lappend pin_steps "\"$edge\": {[join [lmap {layer step} $steps {format {"%s": %s} $layer $step}] {, }]}"
+}
 set settings [open $work_dir/settings.json w]
 puts $settings "{
  \"site\": \"$PLACE_SITE\",
@@ -45,16 +53,21 @@ puts $settings "{
  \"mirrored_columns\": [json_list $MIRRORED_COLUMNS],
  \"macro_halo\": $MACRO_HALO,
  \"min_row_width\": $MIN_ROW_WIDTH,
- \"placeable_density\": $PLACEABLE_DENSITY,
  \"logic_groups\": {[join $groups {, }]},
- \"pin_layer_side\": \"$PIN_LAYER_SIDE\",
+ \"bank_corners\": {[join $corners {, }]},
+ \"pin_steps\": {[join $pin_steps {, }]},
+ \"pin_over_macros\": {[join [lmap {edge layers} $PIN_OVER_MACROS {format {"%s": %s} $edge [json_list $layers]}] {, }]},
  \"pin_layer_top\": \"$PIN_LAYER_TOP\",
- \"pin_step_side\": $PIN_STEP_SIDE,
  \"pin_step_top\": $PIN_STEP_TOP,
- \"side_track_offset\": 0.012,
- \"side_track_pitch\": 0.048,
- \"top_track_offset\": 0.012,
- \"top_track_pitch\": 0.048
+ \"pin_macro_clearance\": $PIN_MACRO_CLEARANCE,
+ \"pin_strap_clearance\": $PIN_STRAP_CLEARANCE,
+ \"side_tracks\": {\"M4\": \[0.012, 0.048\], \"M6\": \[0.016, 0.064\]},
+ \"top_tracks\": {\"M5\": \[0.012, 0.048\]},
+ \"m6_first_vdd\": $PDN_M6_FIRST_VDD,
+ \"m6_strap_pitch\": $PDN_M6_PITCH,
+ \"m6_vss_offset\": $PDN_M6_VSS_OFFSET,
+ \"m6_strap_width\": $PDN_M6_WIDTH,
+ \"m6_pin_width\": 0.032
 }"
 close $settings
 

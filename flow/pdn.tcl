@@ -157,6 +157,32 @@ foreach net_name {VDD VSS} {
   puts "$net_name: $straps M6 straps, $vias vias to M7"
 }
 
+# Check that the M6 pins keep clear of the straps
+set clearance [expr {round($PIN_STRAP_CLEARANCE * $dbu)}]
+set strap_rows {}
+foreach net_name {VDD VSS} {
+  for {set y $start_y($net_name)} {$y + $half_width < [$core yMax]} {incr y $strap_pitch} {
+    lappend strap_rows [expr {$y - $half_width - $clearance}] [expr {$y + $half_width + $clearance}]
+  }
+}
+set m6_pins 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne $m6} {
+        continue
+      }
+      incr m6_pins
+      foreach {low high} $strap_rows {
+        if {[$box yMax] > $low && [$box yMin] < $high} {
+          error "pin [$bterm getName] on M6 comes within $PIN_STRAP_CLEARANCE um of an M6 strap"
+        }
+      }
+    }
+  }
+}
+puts "$m6_pins pins on M6 keep $PIN_STRAP_CLEARANCE um from the straps"
+
 # Join every SRAM supply stripe to the M6 straps
 #
 # The grid generator runs again, on the wires laid so far, with only the

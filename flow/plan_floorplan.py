@@ -111,7 +111,6 @@ def main():
     halo = settings["macro_halo"]
     gap = settings["macro_gap"]
     min_row = settings["min_row_width"]
-    density = settings["placeable_density"]
     margin = settings["core_margin"]
 
     # Cell and macro area
@@ -131,58 +130,57 @@ def main():
     areas = group_areas(cells, settings["logic_groups"])
     scale = cell_area / netlist_cell_area if netlist_cell_area else 1.0
     areas = {group: area * scale for group, area in areas.items()}
-    areas["east"] += areas.pop("unmatched")
+    areas["crossbar"] += areas.pop("unmatched")
 
-    # Column heights: constant banks under x and y, quarter pair 1 above them, pair 0 on top
+    # Corner pairs
+    # Two banks stand in each corner, flush with the core's edges, and face one
+    # channel with their pins. The constant banks stand at the middle of the
+    # south and north edges. The SRAMs draw about two thirds of the supply
+    # current, and next to the edges it reaches the top level's straps over the
+    # shortest way.
     bank_width = banks[("x", 0)]["width"]
     bank_height = banks[("x", 0)]["height"]
+    const_width = consts[0]["width"]
     const_height = consts[0]["height"]
-    bank_bottom = snap_up(const_height + gap, track)
-    pair0_bottom = snap_up(bank_bottom + bank_height + gap, track)
-    field_top = pair0_bottom + bank_height
-    if field_top + min_row + halo > core_height:
-        sys.exit(f"plan_floorplan: columns of {field_top:.2f} um leave no north strip in a core "
-                 f"{core_height:.2f} um high")
-
-    # Strip and channel widths
-    west_width = snap_up(max(areas["west"] / (density * core_height), min_row + halo), site)
-    channel_xy = snap_up(max(areas["channel_xy"] / (density * field_top), min_row + 2 * halo), site)
-    channel_zw = snap_up(max(areas["channel_zw"] / (density * field_top), min_row + 2 * halo), site)
-    column_x = {}
-    column_x["x"] = west_width
-    column_x["y"] = snap_up(column_x["x"] + bank_width + channel_xy, site)
-    column_x["z"] = snap_up(column_x["y"] + bank_width + gap, site)
-    column_x["w"] = snap_up(column_x["z"] + bank_width + channel_zw, site)
-    field_end = column_x["w"] + bank_width
-    east_width = core_width - field_end
-    north_height = core_height - field_top
-
-    warnings = []
-    if east_width < min_row + halo:
-        sys.exit(f"plan_floorplan: the bank field ends at {field_end:.2f} um in a core {core_width:.2f} um wide")
-    east_need = areas["east"] / (density * core_height)
-    if east_width < east_need:
-        warnings.append(f"east region {east_width:.2f} um is narrower than its logic needs ({east_need:.2f} um)")
-    north_need = areas["north"] / (density * field_end)
-    if north_height < north_need:
-        warnings.append(f"north strip {north_height:.2f} um is lower than its logic needs ({north_need:.2f} um)")
-
-    # Macro places in die coordinates
+    # The channel's rows are cut to whole sites at both macro edges, which can
+    # cost a site at each end, so the channel takes two more.
+    channel = snap_up(min_row + 2 * halo + 2 * site, site)
+    pair_width = 2 * bank_width + channel
+    north_y = core_height - bank_height
     placements = []
-    for column in settings["bank_columns"]:
-        orient = "MY" if column in settings["mirrored_columns"] else "R0"
-        for pair in (0, 1):
+    for corner, members in settings["bank_corners"].items():
+        east_side = corner.endswith("east")
+        north_side = corner.startswith("north")
+        y = north_y if north_side else 0.0
+        base = core_width - pair_width if east_side else 0.0
+        for slot, member in enumerate(members):
+            column, pair = member[0], int(member[1])
             cell = banks[(column, pair)]
-            y = pair0_bottom if pair == 0 else bank_bottom
-            placements.append((cell, column_x[column], y, orient, column))
-    for cell, column in zip(consts, ("x", "y")):
-        orient = "MY" if column in settings["mirrored_columns"] else "R0"
-        placements.append((cell, column_x[column], 0.0, orient, column))
+            x = snap_up(base + slot * (bank_width + channel), site) if slot else base
+            if east_side and slot:
+                x = core_width - bank_width
+            orient = "MY" if column in settings["mirrored_columns"] else "R0"
+            pins_east = orient == "MY"
+            if pins_east != (slot == 0):
+                sys.exit(f"plan_floorplan: bank {member} in the {corner} corner would turn its pins away "
+                         f"from the channel")
+            placements.append((cell, x, y, orient, corner))
+    const_x = snap_down((core_width - const_width) / 2, site)
+    for cell, edge in zip(consts, ("south", "north")):
+        y = core_height - const_height if edge == "north" else 0.0
+        placements.append((cell, const_x, y, "MY", edge))
+
+    middle_width = core_width - 2 * pair_width
+    middle_height = core_height - 2 * bank_height
+    if middle_width < 2 * (min_row + 2 * halo) + const_width or middle_height < min_row + 2 * halo:
+        sys.exit(f"plan_floorplan: the corner pairs leave {middle_width:.2f} x {middle_height:.2f} um "
+                 f"between them in a core of {core_width:.2f} x {core_height:.2f} um")
+
     macros = []
-    for cell, x, y, orient, column in placements:
+    for cell, x, y, orient, place in placements:
         die_x = round(margin + x, 3)
         die_y = round(snap_down(margin + y, track), 3)
-        macros.append({"name": cell["name"], "master": cell["master"], "column": column, "orient": orient,
+        macros.append({"name": cell["name"], "master": cell["master"], "place": place, "orient": orient,
                        "x": die_x, "y": die_y, "width": cell["width"], "height": cell["height"]})
 
     # Regions in die coordinates, for pins and checks
@@ -193,15 +191,12 @@ def main():
         return [round(margin + x0, 3), round(margin + y0, 3), round(margin + x1, 3), round(margin + y1, 3)]
 
     regions = {
-        "west": box(0, 0, west_width, core_height),
-        "channel_xy": box(column_x["x"] + bank_width, 0, column_x["y"], field_top),
-        "channel_zw": box(column_x["z"] + bank_width, 0, column_x["w"], field_top),
-        "north": box(0, field_top, field_end, core_height),
-        "east": box(field_end, 0, core_width, core_height),
-        "bank_field": box(column_x["x"], 0, field_end, field_top),
-        "pair_0": box(0, pair0_bottom, field_end, field_top),
-        "pair_1": box(0, bank_bottom, field_end, bank_bottom + bank_height),
-        "const": box(0, 0, field_end, const_height),
+        "middle_band": box(0, bank_height, core_width, north_y),
+        "middle_column": box(pair_width, 0, core_width - pair_width, core_height),
+        "south_west": box(0, 0, pair_width, bank_height),
+        "north_west": box(0, north_y, pair_width, core_height),
+        "south_east": box(core_width - pair_width, 0, core_width, bank_height),
+        "north_east": box(core_width - pair_width, north_y, core_width, core_height),
     }
     plan = {
         "die": die_box, "core": core_box, "halo": halo, "min_row_width": min_row,
@@ -229,24 +224,16 @@ def main():
         f"core              {core_width:10.3f} x {core_height:.3f}, aspect {core_height / core_width:.2f}, "
         f"utilization {100 * (cell_area + macro_area) / (core_width * core_height):.1f} %",
         f"die               {die_box[2]:10.3f} x {die_box[3]:.3f} (core margin {margin})",
-        f"west strip        {west_width:10.3f} wide",
+        f"corner pair       {pair_width:10.3f} wide, channel {channel:.3f}, banks {bank_height:.3f} high",
+        f"middle band       {bank_height:10.3f} to {north_y:.3f} ({middle_height:.3f} high)",
+        f"middle column     {pair_width:10.3f} to {core_width - pair_width:.3f} ({middle_width:.3f} wide)",
     ]
-    for column in settings["bank_columns"]:
-        orient = "MY" if column in settings["mirrored_columns"] else "R0"
-        lines.append(f"column {column}          {column_x[column]:10.3f} to {column_x[column] + bank_width:.3f}, {orient}")
+    for macro in macros:
+        lines.append(f"{macro['name']:28s} {macro['place']:10s} die ({macro['x']:.3f}, {macro['y']:.3f}) {macro['orient']}")
     lines += [
-        f"channel x-y       {column_x['y'] - column_x['x'] - bank_width:10.3f} wide",
-        f"channel z-w       {column_x['w'] - column_x['z'] - bank_width:10.3f} wide",
-        f"bank field end    {field_end:10.3f}",
-        f"east region       {east_width:10.3f} wide",
-        f"constant banks    {0:10.3f} to {const_height:.3f}",
-        f"quarter pair 1    {bank_bottom:10.3f} to {bank_bottom + bank_height:.3f}",
-        f"quarter pair 0    {pair0_bottom:10.3f} to {field_top:.3f}",
-        f"north strip       {north_height:10.3f} high",
         f"macro halo        {halo:10.3f}, least row beside a macro {min_row}",
         "group areas (um2): " + ", ".join(f"{group} {area:.0f}" for group, area in areas.items()),
     ]
-    lines += [f"warning: {warning}" for warning in warnings]
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import re
 import sys
 
@@ -63,36 +64,45 @@ def north_groups(ports):
     return [("ahb", ahb, "ahb"), ("core", core, "core"), ("test", test, "test")]
 
 
-# Spread groups along an edge, each centred on its target and kept in order
-def arrange(groups, targets, step, low, high, descending):
-    sign = -1 if descending else 1
-    if descending:
-        low, high = -high, -low
+def on_track(value, offset, pitch):
+    return round(offset + round((value - offset) / pitch) * pitch, 3)
+
+
+# Free stretches of one edge, outside the macros that stand against it
+def free_spans(low, high, blocked, clearance):
     spans = []
-    for name, pins, _ in groups:
-        length = (len(pins) - 1) * step
-        spans.append([sign * targets[name] - length / 2, length])
-    gap = 4 * step
-    for index, span in enumerate(spans):
-        span[0] = max(span[0], low)
-        if index:
-            previous = spans[index - 1]
-            span[0] = max(span[0], previous[0] + previous[1] + gap)
-    for index in range(len(spans) - 1, -1, -1):
-        limit = high if index == len(spans) - 1 else spans[index + 1][0] - gap
-        spans[index][0] = min(spans[index][0], limit - spans[index][1])
-    if spans[0][0] < low - 1e-6:
-        return None
+    start = low
+    for first, last in sorted(blocked):
+        if first - clearance > start:
+            spans.append((start, first - clearance))
+        start = max(start, last + clearance)
+    if high > start:
+        spans.append((start, high))
+    return spans
+
+
+def tracks(spans, offset, pitch, step):
+    every = max(1, round(step / pitch))
     places = []
-    for (name, pins, _), (start, _) in zip(groups, spans):
-        for offset, pin in enumerate(pins):
-            position = start + offset * step
-            places.append((pin, sign * position))
+    for low, high in spans:
+        first = math.ceil(round((low - offset) / pitch, 6))
+        last = math.floor(round((high - offset) / pitch, 6))
+        places += [round(offset + index * pitch, 3) for index in range(first, last + 1, every)]
     return places
 
 
-def on_track(value, offset, pitch):
-    return round(offset + round((value - offset) / pitch) * pitch, 3)
+# M6 straps of both nets, as (centre, width), from the grid's settings
+def m6_straps(settings, core):
+    first_rail = core[1] + settings["row_height"]
+    pitch = settings["m6_strap_pitch"]
+    vdd = first_rail + round((settings["m6_first_vdd"] - first_rail) / pitch) * pitch
+    straps = []
+    for start in (vdd, vdd + settings["m6_vss_offset"]):
+        y = start
+        while y + settings["m6_strap_width"] / 2 < core[3]:
+            straps.append(round(y, 3))
+            y += pitch
+    return sorted(straps)
 
 
 def main():
@@ -109,58 +119,70 @@ def main():
         settings = json.load(handle)
     with open(arguments.ports) as handle:
         ports = [line.split("\t")[0] for line in handle if line.strip()]
-    regions = plan["regions"]
     die = plan["die"]
     core = plan["core"]
+    clearance = plan["halo"] + settings["pin_macro_clearance"]
+    tolerance = 0.01
 
-    def centre_y(region):
-        return (regions[region][1] + regions[region][3]) / 2
+    # Macros against each edge
+    against = {"west": [], "east": [], "north": []}
+    for macro in plan["macros"]:
+        x0, y0 = macro["x"], macro["y"]
+        x1, y1 = x0 + macro["width"], y0 + macro["height"]
+        if x0 <= core[0] + tolerance:
+            against["west"].append((y0, y1))
+        if x1 >= core[2] - tolerance:
+            against["east"].append((y0, y1))
+        if y1 >= core[3] - 0.05:
+            against["north"].append((x0, x1))
 
-    def centre_x(region):
-        return (regions[region][0] + regions[region][2]) / 2
+    # Pin places on each edge, sorted north to south or west to east
+    straps = m6_straps(settings, core)
+    strap_keepout = (settings["m6_strap_width"] + settings["m6_pin_width"]) / 2 + settings["pin_strap_clearance"]
+    slots = {}
+    for edge in ("west", "east"):
+        spans = free_spans(core[1], core[3], against[edge], clearance)
+        places = []
+        for layer, step in settings["pin_steps"][edge].items():
+            offset, pitch = settings["side_tracks"][layer]
+            over = layer in settings["pin_over_macros"].get(edge, [])
+            for y in tracks([(core[1], core[3])] if over else spans, offset, pitch, step):
+                if layer == "M6" and any(abs(y - strap) < strap_keepout for strap in straps):
+                    continue
+                places.append((y, layer))
+        places.sort(reverse=True)
+        unique = []
+        for y, layer in places:
+            if not unique or unique[-1][0] - y > 0.02:
+                unique.append((y, layer))
+        slots[edge] = unique
+    spans = free_spans(core[0], core[2], against["north"], clearance)
+    north_layer = settings["pin_layer_top"]
+    offset, pitch = settings["top_tracks"][north_layer]
+    slots["north"] = [(x, north_layer) for x in tracks(spans, offset, pitch, settings["pin_step_top"])]
 
-    east = regions["east"]
-    lane_split = (east[1] + east[3]) / 2
-    side_step = settings["pin_step_side"]
-    top_step = settings["pin_step_top"]
+    groups = {"west": west_groups(ports), "east": east_groups(ports), "north": north_groups(ports)}
 
-    edges = {
-        "west": (west_groups(ports), {"bundle": centre_y("pair_0"), "fetch": centre_y("pair_1"),
-                                      "const": centre_y("const")}),
-        "east": (east_groups(ports), {"lane0": (lane_split + east[3]) / 2, "status": lane_split,
-                                      "lane1": (east[1] + lane_split) / 2}),
-        "north": (north_groups(ports), {"ahb": centre_x("north"), "core": (core[0] + core[2]) / 2,
-                                        "test": centre_x("east")}),
-    }
-
+    # Spread each edge's pins evenly over its places, in order
     placed = set()
     commands = []
-    for edge, (groups, targets) in edges.items():
-        # Close up the pins of an edge that is too short for the preferred step
-        north = edge == "north"
-        step = top_step if north else side_step
-        pitch = settings["top_track_pitch"] if north else settings["side_track_pitch"]
-        low, high = (core[0], core[2]) if north else (core[1], core[3])
-        places = None
-        while places is None and step >= pitch - 1e-9:
-            places = arrange(groups, targets, step, low, high, descending=not north)
-            if places is None:
-                step = round(step - pitch, 3)
-        if places is None:
-            sys.exit(f"plan_pins: the pins of the {edge} edge do not fit even at the track pitch")
-        if north:
-            layer = settings["pin_layer_top"]
-            for pin, x in places:
-                commands.append((pin, layer, on_track(x, settings["top_track_offset"], settings["top_track_pitch"]),
-                                 die[3]))
-        else:
-            layer = settings["pin_layer_side"]
-            x = die[0] if edge == "west" else die[2]
-            for pin, y in places:
-                commands.append((pin, layer, x, on_track(y, settings["side_track_offset"],
-                                                          settings["side_track_pitch"])))
-        print(f"plan_pins: {edge}: step {step} um, " + ", ".join(f"{name} {len(pins)}" for name, pins, _ in groups))
-        placed.update(pin for pin, _ in places)
+    for edge, edge_groups in groups.items():
+        pins = [pin for _, group_pins, _ in edge_groups for pin in group_pins]
+        places = slots[edge]
+        if len(pins) > len(places):
+            sys.exit(f"plan_pins: the {edge} edge has {len(places)} places for {len(pins)} pins")
+        used = {}
+        for index, pin in enumerate(pins):
+            position, layer = places[index * len(places) // len(pins)]
+            used[layer] = used.get(layer, 0) + 1
+            if edge == "north":
+                commands.append((pin, layer, position, die[3]))
+            else:
+                commands.append((pin, layer, die[0] if edge == "west" else die[2], position))
+        print(f"plan_pins: {edge}: {len(pins)} pins on {len(places)} places ("
+              + ", ".join(f"{layer} {count}" for layer, count in sorted(used.items())) + "), "
+              + ", ".join(f"{name} {len(group_pins)}" for name, group_pins, _ in edge_groups))
+        placed.update(pins)
 
     unknown = sorted(placed - set(ports))
     left = sorted(set(ports) - placed)

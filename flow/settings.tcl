@@ -54,19 +54,15 @@ set MAX_ROUTING_LAYER M7
 # standard-cell area in place of the netlist's, to size the core for a netlist
 # that is still to grow.
 #
-# At the planned 10390 um2 of cells (47% of 175 x 280 less 12640 um2 of
-# macros) the floorplan stage derives, in um from the core's corner:
-#   core 174.852 x 280.260, die 179.172 x 284.580, margin 2.16
-#   west strip 0 to 15.120
-#   column x 15.120 to 31.840 (MY), channel x-y 16.220
-#   column y 48.060 to 64.780 (R0), column z 64.800 to 81.520 (MY)
-#   channel z-w 16.220, column w 97.740 to 114.460 (R0)
-#   east region 114.460 to 174.852 (60.392 wide)
-#   constant banks 0 to 42, quarter pair 1 42 to 126, pair 0 126 to 210
-#   north strip 210 to 280.260 (70.260 high)
-# The channels and the west strip are held at 14 um of rows plus the halo, so
-# the bank field ends at 114.5 um. The stage writes these numbers for the
-# netlist in hand to reports/2_floorplan_plan.rpt.
+# For the synthesized netlist the floorplan stage derives, in um from the
+# core's corner:
+#   core 178.794 x 286.200, die 183.114 x 290.520, margin 2.16
+#   corner pairs 49.748 wide (two banks of 16.720 and a 16.308 channel)
+#   south pairs 0 to 84, north pairs 202.200 to 286.200
+#   west pairs 0 to 49.748, east pairs 129.046 to 178.794
+#   constant banks 81.000 to 97.720, at the south and north edges
+# The stage writes these numbers for the netlist in hand to
+# reports/2_floorplan_plan.rpt.
 set CORE_UTILIZATION 47
 set CORE_ASPECT_RATIO 1.6
 setting CORE_CELL_AREA 0
@@ -83,29 +79,44 @@ set BANK_PATTERN {u_bank_([xyzw])_([01])[./]u_ram$}
 set CONST_PATTERN {const}
 set BANK_COLUMNS {x y z w}
 set MIRRORED_COLUMNS {x z}
+# Corner pairs, west bank first; the west bank turns its pins east
+set BANK_CORNERS {
+  south_west {x1 y1}
+  north_west {x0 y0}
+  south_east {z1 w1}
+  north_east {z0 w0}
+}
 set MACRO_HALO 1.08
 # Keep abutting macros apart: the router found M4 spacing faults where the
 # y and z columns and the stacked banks touched.
 set MACRO_GAP 0.54
 set MIN_ROW_WIDTH 14.0
 
-# Floorplan: logic groups, for the width of strips and channels
+# Floorplan: logic groups, for the plan report and the overview picture
 # Each group lists glob patterns on register names. Logic in front of a
-# register counts with that register's group. Unmatched logic goes east.
+# register counts with that register's group. Unmatched logic counts with
+# the crossbar.
 set LOGIC_GROUPS {
-  west       {u_intake* u_fetch_buffer* u_bank_ctrl*}
-  north      {u_ahb* u_core_reset*}
-  channel_xy {u_collector_pair*g_group?[01]?* u_collector_const*}
-  channel_zw {u_collector_pair*g_group?[23]?*}
-  east       {u_crossbar* u_forward* u_issue*}
+  intake     {u_intake* u_fetch_buffer* u_bank_ctrl*}
+  ahb        {u_ahb* u_core_reset*}
+  collectors {u_collector*}
+  crossbar   {u_crossbar* u_forward* u_issue*}
 }
-set PLACEABLE_DENSITY 0.65
 
 # Floorplan: pins
-set PIN_LAYER_SIDE M4
+# The west and east pins stand between the corner pairs, on M4 and between
+# the M6 straps on M6. The east edge has too many pins for that stretch, and
+# its M6 pins also stand in front of the east pairs, whose SRAMs block only
+# M1 to M4.
+set PIN_STEPS {
+  west {M4 0.144 M6 0.192}
+  east {M4 0.144 M6 0.128}
+}
+set PIN_OVER_MACROS {east M6}
 set PIN_LAYER_TOP M5
-set PIN_STEP_SIDE 0.192
 set PIN_STEP_TOP 0.192
+set PIN_MACRO_CLEARANCE 0.5
+set PIN_STRAP_CLEARANCE 0.1
 
 # Power grid
 # The top level can join the block only on M7 at its edges, since no layer
@@ -176,7 +187,7 @@ foreach master $MACRO_MASTERS {
 
 # Placement
 # The scan flops may be resized among themselves once swapped in.
-set PLACE_DENSITY 0.60
+set PLACE_DENSITY 0.50
 set PLACE_SEED 1
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG*}
 # Free the delay cells for hold repair, which the weak-cell pattern above bars:
@@ -194,6 +205,10 @@ set SRAM_CLOCK_PIN clk
 set SRAM_CLOCK_BUFFER BUFx8_ASAP7_75t_SL
 set SRAM_CLOCK_LEAD 60
 set SRAM_TAP_REACH 40
+set SRAM_BUFFER_STEP 15
+# Delay cells that bring an early SRAM clock up to its target, one at a time
+set SRAM_CLOCK_DELAY_CELL HB4xp67_ASAP7_75t_L
+set SRAM_CLOCK_DELAY_LIMIT 4
 set SRAM_GATE_CELL ICGx4_ASAP7_75t_R
 set CTS_TAP_TOLERANCE 10
 set HOLD_SLACK_MARGIN 15

@@ -19,7 +19,8 @@ EDGES = {
     "north": ("clk", "rst_n", "hclk", "hresetn", "hsel", "hwrite", "hready", "haddr", "htrans", "hsize",
               "hwdata", "hreadyout", "hresp", "hrdata", "scan_en", "test_mode", "scan_in", "scan_out"),
 }
-EDGE_LAYERS = {"west": "M4", "east": "M4", "north": "M5"}
+EDGE_LAYERS = {"west": ("M4", "M6"), "east": ("M4", "M6"), "north": ("M5",)}
+CONST_ORIENT = "FN"
 
 # East edge, north to south: per lane and slot, then the control outputs between the lanes
 SLOTS = ("x", "y", "z", "w", "t")
@@ -200,32 +201,26 @@ def main():
         macros.append(component)
     if len(macros) != 10:
         fail(f"found {len(macros)} placed macros, expected 10")
-    columns = {}
     for macro in macros:
         bank = bank_pattern.search(macro["name"])
         if bank:
-            columns[macro["name"]] = bank.group(1)
-    for macro in macros:
-        if macro["name"] in columns:
-            continue
-        if not const_pattern.search(macro["name"]):
+            column = bank.group(1)
+            expected = "FN" if column in mirrored else "N"
+        elif const_pattern.search(macro["name"]):
+            column = "constant"
+            expected = CONST_ORIENT
+        else:
             fail(f"macro {macro['name']} is neither a bank nor a constant bank")
             continue
-        above = [other for other in macros if other["name"] in columns
-                 and abs(other["box"][0] - macro["box"][0]) < 1e-3 and other["box"][1] >= macro["box"][3] - 1e-3]
-        if above:
-            columns[macro["name"]] = columns[above[0]["name"]]
-        else:
-            fail(f"constant bank {macro['name']} stands under no bank column")
-    for macro in macros:
-        column = columns.get(macro["name"])
-        expected = "FN" if column in mirrored else "N"
-        state = "ok" if macro["orient"] == expected else "WRONG"
-        print(f"  {macro['name']:24s} column {column} at ({macro['x']:.3f}, {macro['y']:.3f}) "
-              f"{macro['orient']}, wants {expected}: {state}")
-        if column and macro["orient"] != expected:
-            fail(f"{macro['name']} is {macro['orient']}, column {column} needs {expected}")
         box = macro["box"]
+        edge = "south" if abs(box[1] - core[1]) < 0.05 else "north" if abs(box[3] - core[3]) < 0.05 else None
+        state = "ok" if macro["orient"] == expected and edge else "WRONG"
+        print(f"  {macro['name']:24s} {column:8s} at ({macro['x']:.3f}, {macro['y']:.3f}) {macro['orient']}, "
+              f"wants {expected}, against the {edge or 'no'} edge: {state}")
+        if macro["orient"] != expected:
+            fail(f"{macro['name']} is {macro['orient']}, {column} banks need {expected}")
+        if not edge:
+            fail(f"{macro['name']} stands against neither the south nor the north edge of the core")
         if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3:
             fail(f"{macro['name']} is not inside the core")
         if abs(round(macro["x"] * 1000) - macro["x"] * 1000) > 1e-6 or abs(round(macro["y"] / 0.048) * 0.048 - macro["y"]) > 1e-6:
@@ -278,8 +273,8 @@ def main():
               "north": abs(pin["y"] - die[3]) < 0.2}[edge]
         if not at:
             fail(f"pin {pin['name']} at ({pin['x']:.3f}, {pin['y']:.3f}) is not on the {edge} edge")
-        elif pin["layer"] != EDGE_LAYERS[edge]:
-            fail(f"pin {pin['name']} is on {pin['layer']}, the {edge} edge takes {EDGE_LAYERS[edge]}")
+        elif pin["layer"] not in EDGE_LAYERS[edge]:
+            fail(f"pin {pin['name']} is on {pin['layer']}, the {edge} edge takes {' or '.join(EDGE_LAYERS[edge])}")
         else:
             counts[edge] += 1
     print("  " + ", ".join(f"{edge} {count}" for edge, count in counts.items()))
