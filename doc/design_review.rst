@@ -255,3 +255,159 @@ after the first layout. Each was run on the design as it stood.
        drop fell from 11.92% to 7.87% (run 11) and to 5.99% (run 13), and
        stays open.
      - sign-off drop and power checks (``ir``, ``power``), runs 11 to 14
+
+Review of the corner floorplan
+------------------------------
+
+The move of the SRAMs to the corners (release 2.0) changed the architecture,
+so the changed plan was reviewed twice. Findings R13 to R16 come from the
+review of the proposal, before the trial layout. Findings V1 to V11 come
+from a reviewer who saw only the requirements and the changed plan, after
+the trial had passed its gate. Nothing in the requirements was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 24 8 26 18
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R13
+     - The best corner placement of the first estimate cannot be built.
+     - Two banks back to back and flush with the margin leave the outer
+       bank's pins facing the die edge.
+     - serious
+     - A buildable pair faces one channel with both pin edges. The
+       estimate with the floorplan's rules rose from 2.5% to 2.7 to 3.0%,
+       and the trial decided.
+     - run 22 (sign-off's power and drop checks on the trial layout)
+   * - R14
+     - A register stage on the west banks' read data breaks the bank
+       schedule.
+     - With the stage, the write of quarter 3 comes after the second-next
+       bundle of the same wavefront has read, which then takes stale
+       operands.
+     - serious
+     - No stage. The read paths must fit the existing stage.
+     - run 22 (over 250 ps of setup slack at SS on every bank read path),
+       and sign-off timing of the release (run 24)
+   * - R15
+     - The east pins do not fit between the east pairs at the steps first
+       named.
+     - About 115 um of edge holds about 1,280 of the 1,367 pins on M4 at
+       0.144 um and M6 at 0.192 um.
+     - moderate
+     - M6 pins at 0.128 um, which also stand in front of the east pairs.
+       The pin script stops when an edge has fewer places than pins.
+     - run 22 (1,367 pins on 2,317 places), the floorplan check in CI
+   * - R16
+     - A trial floorplan kept on main as a build option would be a second
+       design in the repository.
+     - While the gate was open, main would have built the block with either
+       floorplan.
+     - minor
+     - The trial landed in commit b2a1459, which the next commit reverted.
+       The floorplan became main's in one commit after the gate.
+     - runs 22 and 24
+   * - V1
+     - The tap rule aimed the tap net and not the SRAM's clock pin, so the
+       buffer, the gate and the wire came on top.
+     - With 40 to 60 ps of branch delay, an SRAM tapped 60 ps before the
+       mean lands 0 to 20 ps before it and gains little against its 50 ps
+       input hold.
+     - moderate
+     - The second round aims at the target less the branch delay measured
+       in the first, takes only taps that are not later than that aim, and
+       delay cells then bring the pin up to the target. The stage reports
+       each SRAM's clock against its target.
+     - ``reports/5_cts_sram_taps.rpt`` and ``make check-clock`` (SRAMs at
+       SS and FF) in run 24, with sign-off hold at FF
+   * - V2
+     - The widening tap search can still put the taps at the root in the
+       middle of the die.
+     - The die centre lies 81 to 160 um from every corner bank's pin edge,
+       inside the 160 um reach.
+     - moderate
+     - Partly fixed. Each SRAM's buffer stands 15 um from its tap towards
+       its SRAM, so buffers that share a tap are no longer side by side, and
+       the delay cells stand at the SRAM. A branch of its own for each
+       corner was not built.
+     - sign-off drop map of run 24
+   * - V3
+     - The 2.7% estimate spreads the logic over the whole cross-shaped
+       region, which is the best case. With the logic in the middle band the
+       same sheet gives 3.1 to 3.4%.
+     - Run 22 dropped 20.5 mV, 0.5 mV under the limit, with the logic
+       packed into the middle band.
+     - moderate
+     - The specification now takes run 22 as the baseline, and the release
+       places the logic at a lower density, so that it spreads beyond the
+       middle band. A denser M6 grid over the middle band was not tried,
+       because a denser M6 grid failed global routing in run 12. The stale
+       risk line is corrected.
+     - sign-off drop of run 24
+   * - V4
+     - The M7 share of 24.6% holds only for one alignment of the straps to
+       the M7 tracks.
+     - A 0.72 um window spans 11.25 track pitches and blocks 11 or 12
+       tracks, 24.6% or 26.8%.
+     - minor
+     - No change. The strap check counts the tracks that each strap of the
+       routed DEF blocks on the real track grid, so it would fail an
+       alignment that blocks 12.
+     - ``make check-straps`` in run 24
+   * - V5
+     - The channel rows came out 13.986 um wide.
+     - The channel edges are off the site grid, and the rows lose a site at
+       each end.
+     - minor
+     - The channel takes two more sites (16.308 um).
+     - the floorplan check in CI
+   * - V6
+     - The clock check's 50 ps limit and the SRAMs' 60 ps lead contradict.
+     - An SRAM 70 ps early would fail a limit that it is not meant to meet.
+     - minor
+     - The specification says that the SRAMs are judged against their own
+       aim, as the check already did.
+     - ``make check-clock``
+   * - V7
+     - ``scan_en`` has no timing budget in either mode.
+     - Both modes hold it constant.
+     - minor
+     - No change. The flow times it as a core input so that it gets a
+       buffer tree, and sign-off holds it by case analysis in each mode, as
+       its modes are defined.
+     - sign-off's electrical check (slew and fanout of the ``scan_en``
+       tree)
+   * - V8
+     - The grid uses M2 rails and M5 stripes, which the requirements do not
+       list.
+     - The requirements name M1 rails and straps on M6 and M7.
+     - minor
+     - No change. The M2 rail and the M5 stripes carry no strap current of
+       their own and serve the M1 rails and the SRAMs' M4 pins, and the
+       specification gives the reason for each.
+     - sign-off grid and drop checks
+   * - V9
+     - The pin places per edge could not be reproduced from the stated
+       geometry.
+     - The reviewer counted about 1,250 west places against 1,101.
+     - minor
+     - The specification now gives the counting rule, and the pin script
+       prints its counts for the netlist in hand.
+     - ``2_floorplan`` log, the floorplan check in CI
+   * - V10
+     - The flop table left out the held literals of the crossbar.
+     - Two sets of 128 literal bits are held from E4 to E9.
+     - minor
+     - Added to the table.
+     - none needed
+   * - V11
+     - A risk line still spoke of two macro columns.
+     - Each corner's read data cross only its inner bank.
+     - minor
+     - Corrected.
+     - none needed

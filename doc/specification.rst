@@ -170,8 +170,9 @@ Each module is in its own file. The flop counts are estimates for D = 2.
      - 5,400
    * - ``isu_crossbar``
      - 30 operand selects from 12 bank reads, 12 constant components,
-       4 literals, PV, PS and the inline constants
-     - none
+       4 literals, PV, PS and the inline constants, and the literals held
+       from E4 to E9
+     - 300
    * - ``isu_forward``
      - Result register, previous-result store with wavefront tags, and the
        write-back words
@@ -452,7 +453,10 @@ the routed wires. It reports the least, mean and latest arrival, the spread
 (latest less earliest) and the largest offset of a register from the mean,
 with the SRAMs shown apart. It fails where a register lies further from the
 mean than sign-off allows a port register on ASAP7: 5% of the period or
-30 ps, the larger, so 50 ps for ``clk`` and 125 ps for ``hclk``. Up to run 17
+30 ps, the larger, so 50 ps for ``clk`` and 125 ps for ``hclk``. The SRAMs
+are clocked early on purpose and are judged against their own aim, which the
+clock tree stage reports for each SRAM (``reports/5_cts_sram_taps.rpt``),
+and not against this limit. Up to run 17
 the check held the spread to that figure, which is twice as strict as the
 rule that it names; run 17 has a spread of 53.4 ps and a largest offset of
 32.4 ps at SS (``u_crossbar.g_literal[0].held[0]``, in a gated group whose
@@ -532,13 +536,18 @@ Pins
 ~~~~
 
 The west and east pins stand between the corner pairs, on M4 at a step of
-0.144 um (three tracks) and, between the M6 straps, on M6. Each M6 pin keeps
-0.1 um more than the wide-metal spacing from a strap, which the grid stage
-checks. The east edge has too many pins for that stretch, so its M6 pins also
-stand in front of the east pairs, whose SRAMs block only M1 to M4, at a step
-of 0.128 um (two tracks). The north pins are on M5 at 0.192 um, outside the
-north banks. The pins of each edge are spread evenly over its places, in
-order.
+0.144 um (three tracks) and, between the M6 straps, on M6. The east edge has
+too many pins for that stretch, so its M6 pins also stand in front of the
+east pairs, whose SRAMs block only M1 to M4, at a step of 0.128 um (two
+tracks). The north pins are on M5 at 0.192 um, outside the north banks. The
+pin script counts the places of each edge by one rule: every track at the
+step, from the core's south (or west) end, that keeps 1.58 um (the keep-out
+and 0.5 um) from a macro against that edge, except on the layers that may
+stand in front of a macro, and on M6 keeps 0.26 um from the centre line of
+each strap (half its width, half a pin and 0.1 um). The grid stage checks
+the M6 pins against the straps again. The pins of each edge are spread
+evenly over its places, in order, and the script stops when an edge has
+fewer places than pins.
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -549,15 +558,15 @@ order.
      - Layers
    * - West
      - 859
-     - 1,101 between the west pairs
+     - 1,106 between the west pairs
      - M4 at 0.144 um, M6 at 0.192 um
    * - East
      - 1,367
-     - 2,317
+     - 2,322
      - M4 at 0.144 um between the east pairs, M6 at 0.128 um along the edge
    * - North
      - 126
-     - 431 outside the north banks
+     - 432 outside the north banks
      - M5 at 0.192 um
 
 On the east edge, ``alu_operand``, ``alu_opcode`` and ``res_data`` follow
@@ -885,9 +894,12 @@ Risks
 * The crossbar has one cycle, and no stage can be added, because the schedule
   has no spare cycle between the reads and the issue.
 * Eight 128-bit read buses converge on a crossbar as wide as the east edge,
-  and the read data cross two macro columns on M6, which the straps share.
+  and the read data of each corner cross its inner bank on M6, which the
+  straps share.
 * The fakeram pins need about 50 ps of hold at every corner. An early tap of
   the SRAM clock, where setup allows, costs less than the five hold buffers
   that each of the 1,252 SRAM inputs would otherwise need.
-* The drop exceeds its target, because the top level can feed the grid only
-  at the block's edges and the track limit bounds the straps.
+* The drop comes within 0.5 mV of its target in the trial layout (run 22),
+  because the logic's current enters the grid in the middle of the die,
+  furthest from every fed edge. The top level can feed the grid only at the
+  block's edges, and the track limit bounds the straps.

@@ -134,17 +134,17 @@ foreach net [$block getNets] {
   }
 }
 
-# Hang each SRAM on the register tree through a buffer of its own
+# Hang each SRAM on the root of the register tree through a buffer of its own
 # The SRAM is to be clocked SRAM_CLOCK_LEAD before the mean register, which
 # covers most of its hold time on its inputs and costs their setup as much.
-# The tap is the nearest tree net at most twice CTS_TAP_TOLERANCE earlier
-# than that aim, searched first within SRAM_TAP_REACH of the SRAM and then in
-# steps of that reach. An SRAM in a corner of the die has no early net
-# nearby, and taking the net of closest latency anywhere put the buffers of
-# five SRAMs at the root, in the middle of the die, with up to 130 um of wire
-# to their SRAMs (run 22). Failing such a net, the latest net that is still
-# early within the widest reach is taken. A tap is never later than its aim,
-# because delay cells can make up an early clock but not a late one.
+# Only the root's net is early enough for an SRAM in a corner of the die: the
+# nets near it are leaves, and the levels of the tree lie 60 to 90 ps apart,
+# so that a tap on the first level clocked the SRAMs up to 45 ps late (run
+# 23). Each buffer stands SRAM_BUFFER_SHARE of the way from the root driver
+# to its SRAM. At the root, ten buffers side by side raised the drop there by
+# 5 mV over its surroundings, and a buffer there drove up to 200 um of wire
+# to a south bank, which clocked it 60 ps late (run 23). The longer root net
+# delays every register alike.
 proc sram_clock {pin} {
   set port [lindex [[$pin getNet] getBTerms] 0]
   foreach candidate [all_clocks] {
@@ -157,43 +157,15 @@ proc sram_clock {pin} {
   error "cts: the clock pin of [[$pin getInst] getName] is not on a clock port's net"
 }
 
-proc nearest_tap {clock target x y} {
-  set reach [expr {$::SRAM_TAP_REACH * $::dbu}]
-  foreach steps {1 2 3 4} {
-    set best ""
-    set best_distance ""
-    foreach tap $::taps {
-      lassign $tap net tap_clock tap_latency tap_x tap_y
-      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-      set early [expr {$target - $tap_latency}]
-      if {$tap_clock ne $clock || $distance > $steps * $reach || $early < 0 || $early > 2 * $::CTS_TAP_TOLERANCE} {
-        continue
-      }
-      if {$best eq "" || $distance < $best_distance} {
-        set best $tap
-        set best_distance $distance
-      }
-    }
-    if {$best ne ""} {
-      return $best
-    }
-  }
+proc earliest_tap {clock} {
   set best ""
-  set best_cost ""
   foreach tap $::taps {
-    lassign $tap net tap_clock tap_latency tap_x tap_y
-    if {$tap_clock ne $clock || abs($tap_x - $x) + abs($tap_y - $y) > 4 * $reach} {
-      continue
-    }
-    set miss [expr {$target - $tap_latency}]
-    set cost [expr {$miss >= 0 ? $miss : 1e6 - $miss}]
-    if {$best eq "" || $cost < $best_cost} {
+    if {[lindex $tap 1] eq $clock && ($best eq "" || [lindex $tap 2] < [lindex $best 2])} {
       set best $tap
-      set best_cost $cost
     }
   }
   if {$best eq ""} {
-    error "cts: no tree net of $clock within [expr {4 * $::SRAM_TAP_REACH}] um of an SRAM at ([expr {$x / $::dbu}], [expr {$y / $::dbu}])"
+    error "cts: no tree net of $clock to tap for the SRAMs"
   }
   return $best
 }
@@ -212,53 +184,30 @@ foreach {pin old_net sram_pin} $sram_clocks {
   $buffer_net setSigType CLOCK
   [$buffer findITerm Y] connect $buffer_net
   $pin connect $buffer_net
+
+  # Tap the root and place the buffer towards the SRAM
+  lassign [earliest_tap $clock] net tap_clock tap_latency x y
+  [$buffer findITerm A] connect $net
+  set x [expr {$x + ($pin_x - $x) * $SRAM_BUFFER_SHARE}]
+  set y [expr {$y + ($pin_y - $y) * $SRAM_BUFFER_SHARE}]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
   lappend srams [list $pin $buffer $clock $target $pin_x $pin_y $sram_pin]
   incr index
 }
+detailed_placement
+estimate_parasitics -placement
 
-# Tap each SRAM, then tap again less the delay that its branch added
-foreach round {1 2} {
-  foreach sram $srams {
-    lassign $sram pin buffer clock target pin_x pin_y sram_pin
-    set input [$buffer findITerm A]
-    set aim $target
-    if {$round == 2} {
-      set aim [expr {$target - [latency $sram_pin] + $tap_latency_of($buffer)}]
-      $input disconnect
-    }
-    lassign [nearest_tap $clock $aim $pin_x $pin_y] net tap_clock tap_latency x y
-    set tap_latency_of($buffer) $tap_latency
-    $input connect $net
-
-    # Place the buffer SRAM_BUFFER_STEP from its tap towards its SRAM
-    # Several SRAMs can share one early tap, and with their buffers side by
-    # side at it, the current that charges their long wires raised the drop
-    # there by 5 mV over its surroundings (run 23).
-    set distance [expr {hypot($pin_x - $x, $pin_y - $y)}]
-    set step [expr {min($SRAM_BUFFER_STEP * $dbu, $distance)}]
-    if {$distance > 0} {
-      set x [expr {$x + ($pin_x - $x) * $step / $distance}]
-      set y [expr {$y + ($pin_y - $y) * $step / $distance}]
-    }
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-# Pad each early SRAM clock with delay cells up to its target
-# The tree's levels lie 60 to 90 ps apart, so a tap rarely lands within the
-# tolerance, and the next later level clocked the SRAMs up to 45 ps late. A
-# cell that takes the clock further from its target than it was is taken out
-# again.
+# Pad each SRAM clock with delay cells up to its target
+# The cells stand at the SRAM. A cell that takes the clock further from its
+# target than it was is taken out again.
 set delay_master [$db findMaster $SRAM_CLOCK_DELAY_CELL]
 set delays 0
 foreach sram $srams {
   lassign $sram pin buffer clock target pin_x pin_y sram_pin
   for {set added 0} {$added < $SRAM_CLOCK_DELAY_LIMIT} {incr added} {
     set early [expr {$target - [latency $sram_pin]}]
-    if {$early <= $CTS_TAP_TOLERANCE} {
+    if {$early <= $SRAM_CLOCK_TOLERANCE} {
       break
     }
     set net [$pin getNet]
