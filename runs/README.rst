@@ -286,3 +286,14 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - 92,185
      - 12,545
      - ``r22_corner_trial.rst``
+   * - 23a-d
+     - scratch checkouts, 23d at 3b87a7f
+     - trial layouts for release 2.0 (placement density, SRAM clock taps), each routed, with sign-off's power and drop checks
+     - +29.6 to +49.5 (routed)
+     - 0
+     - +15.1 to +17.3
+     - 0
+     - 0 router
+     - 92,198 to 93,833
+     - 12,836 to 13,007
+     - ``r23_release_layout.rst``
