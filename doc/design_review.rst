@@ -319,10 +319,10 @@ the trial had passed its gate. Nothing in the requirements was eased.
        mean lands 0 to 20 ps before it and gains little against its 50 ps
        input hold.
      - moderate
-     - The second round aims at the target less the branch delay measured
-       in the first, takes only taps that are not later than that aim, and
-       delay cells then bring the pin up to the target. The stage reports
-       each SRAM's clock against its target.
+     - Every SRAM is now tapped at the root, the earliest net, and delay
+       cells at the SRAM bring its clock pin up to the aim, each kept only
+       if it takes the clock closer to it. The stage reports each SRAM's
+       clock against its aim.
      - ``reports/5_cts_sram_taps.rpt`` and ``make check-clock`` (SRAMs at
        SS and FF) in run 24, with sign-off hold at FF
    * - V2
@@ -331,10 +331,10 @@ the trial had passed its gate. Nothing in the requirements was eased.
      - The die centre lies 81 to 160 um from every corner bank's pin edge,
        inside the 160 um reach.
      - moderate
-     - Partly fixed. Each SRAM's buffer stands 15 um from its tap towards
-       its SRAM, so buffers that share a tap are no longer side by side, and
-       the delay cells stand at the SRAM. A branch of its own for each
-       corner was not built.
+     - Fixed another way. The taps stay at the root, which is the only
+       net early enough, and each SRAM's buffer stands half way from the
+       root driver to its SRAM, so that no two buffers of different corners
+       stand together. A branch of its own for each corner was not built.
      - sign-off drop map of run 24
    * - V3
      - The 2.7% estimate spreads the logic over the whole cross-shaped

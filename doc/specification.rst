@@ -430,19 +430,22 @@ Each clock gets one buffered tree from its north-edge port, built after
 placement with the clock wires priced as M5. The registers on one leaf buffer
 span at most 25 um. A leaf drove two flops 84 um apart in run 9, and with a
 bound of 40 um one drove flops 26 um from its buffer across the z-w channel
-in run 14, and in both the routed clock slew at TT broke the 60 ps limit. The clock pins of the SRAMs'
-gates are taken off the net while the tree is built, and each gate is then
-hung on the register tree through a buffer of its own. Its tap is the
-nearest tree net whose latency lies within 10 ps of 60 ps before the mean
-register arrival at SS, searched within 40 um of the SRAM and then within
-80, 120 and 160 um. Failing one, the net of the closest latency within
-160 um is taken. In run 22 the SRAMs stood in the corners with no early net
-within 40 um, and a search over the whole die put five SRAM buffers at the
-root, up to 130 um from their SRAMs. An early clock covers part of the
-50 ps input hold time of the SRAMs. The gate and its buffer add their own
-delay, and the taps near an SRAM are late ones. In run 17 the clock tree stage put the SRAMs at 226 to 337 ps at
-SS, before routing, against a mean register arrival of 297.7 ps, and the hold
-repair covers the rest.
+in run 14, and in both the routed clock slew at TT broke the 60 ps limit.
+The clock pins of the SRAMs' gates are taken off the net while the tree is
+built, and each gate is then hung on the register tree through a buffer of its own, aimed 60 ps before
+the mean register arrival at SS, which covers part of the SRAMs' 50 ps input
+hold time. Every SRAM is tapped at the root of its tree, because the nets
+near an SRAM in a corner are leaves and the levels of the tree lie 60 to
+90 ps apart. Its buffer stands half way from the root driver to the SRAM, and
+delay cells (``HB2xp67``) at the SRAM bring its clock up to the aim, each
+kept only if it takes the clock closer to it. The clock tree stage reports
+each SRAM's clock against its aim (``reports/5_cts_sram_taps.rpt``).
+In run 22, taps on nets of the closest latency anywhere put five SRAM
+buffers at the root in the middle of the die, and in run 23 ten buffers
+side by side at one tap raised the drop there by 5 mV over its
+surroundings. The banks of the south corners lie about 160 um from the
+root and their clocks arrive up to 45 ps after the aim, still before the
+mean register arrival.
 The gate is sized up to ``ICGx4`` for the SRAM's 25 fF clock pin.
 ``scan_en`` is timed as a core input in the flow, so it gets its own buffer
 tree.
@@ -688,8 +691,11 @@ moved from the SRAM field into the logic in the middle of the die, where two
 things of that layout raised it. The placer had packed the logic into the
 middle band at its density target of 60%, and the peaks sat on a cluster of
 clock buffers at the centre, among them the buffers of five SRAM clocks
-hung at the root. The release places the logic at a lower density and taps
-each SRAM clock near its SRAM (section "Clock trees").
+hung at the root. The release therefore places the logic at a density of
+50% in place of 60%, which spreads it beyond the middle band, and stands
+each SRAM's clock buffer half way to its SRAM (section "Clock trees"). With
+both, the layouts of run 23 dropped at most 2.69% (run 23). The figures of
+the release are in the README.
 The drop figures of each run are in the run records and the README.
 
 Technology set-up and flow

@@ -291,7 +291,7 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - trial layouts for release 2.0 (placement density, SRAM clock taps), each routed, with sign-off's power and drop checks
      - +29.6 to +49.5 (routed)
      - 0
-     - +15.1 to +17.3
+     - +15.1 to +18.1
      - 0
      - 0 router
      - 92,198 to 93,833
