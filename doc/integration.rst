@@ -10,11 +10,12 @@ specification.
 Outline and pins
 ----------------
 
-The block is a rectangle of 182.8 x 290.0 um (core 178.5 x 285.7 um), with
+The block is a rectangle of 183.1 x 290.5 um (core 178.8 x 286.2 um), with
 its long edges west and east. It uses the metal layers M1 to M7 and has no
-shape above M7. The signal pins on the west and east edges are on M4, and
-those on the north edge on M5. The LEF view gives the exact outline and the position of every pin, and the
-pin list gives the same positions as a table.
+shape above M7. The signal pins on the west and east edges are on M4 and M6,
+and those on the north edge on M5. The LEF view gives the exact outline and
+the position of every pin, and the pin list gives the same positions as a
+table.
 
 .. list-table::
    :header-rows: 1
@@ -33,12 +34,21 @@ pin list gives the same positions as a table.
        ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
      - 126
 
-The east pins follow the ALU's lane and slot order, so that you can route each
-ALU slot straight across. Lane 0 takes the north half of the edge and lane 1
-the south half. Within each lane the slots run from x to t, north to south,
-and each slot has its opcode, its three operands and its result, in that
-order. Within a field the bits ascend from north to south. The four control
-outputs serve both lanes and sit between the two halves.
+The SRAMs stand in the corners of the block, so the west pins and the east
+M4 pins lie between the corner SRAMs, from y = 87.8 to 202.7 um. The east M6
+pins run along the whole edge, also in front of the east SRAMs, which block
+only M1 to M4. On the west edge the bundle port is northmost (y = 142.2 to
+202.7 um), then the fetch return (106.3 to 142.0 um) and the constant fill
+(87.9 to 106.2 um).
+
+The east pins follow the ALU's lane and slot order, so that you can route
+each ALU slot straight across. Lane 0 takes the north half of the edge
+(operands from y = 151.1 to 286.1 um) and lane 1 the south half (11.9 to
+144.2 um). Within each lane the slots run from x to t, north to south, and
+each slot has its opcode, its three operands and its result, in that order.
+Within a field the bits ascend from north to south. The four control outputs
+serve both lanes and sit between the two halves. M4 and M6 pins alternate
+in this order, and no two east pins share a y coordinate.
 
 .. list-table:: East pin order, north to south
    :header-rows: 1
@@ -122,9 +132,9 @@ full height of the block, and each is one pin along its whole length.
    * - West, VSS
      - 0.888 to 1.432
    * - East, VDD
-     - 181.412 to 181.956
+     - 181.682 to 182.226
    * - East, VSS
-     - 182.100 to 182.644
+     - 182.370 to 182.914
 
 Every M6 strap of the block runs from the west to the east edge and joins the
 edge strap of its net at both ends, so the edge straps carry the current of
@@ -373,36 +383,32 @@ the LEF on the same layer. Its supply rows are the M7 pins where you join
 the grid: the strap ends at the north and south edges and the edge straps at
 the west and east edges.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 changes the function of the illegal-bundle counters alone: each
-``ILLEGAL_w`` holds at 0xFFFF instead of wrapping, as the interface
-specification says. The change was made as an ECO on the routed database of
-release 1.1, so for you it is a change of function only:
+Release 2.0 is a respin with the SRAMs in the corners of the block, which
+brings the static drop under 3%. For you it changes:
 
-* Every view is issued again from the ECO's database, in
-  ``build/isu_slice_eco1/handoff`` (``make handoff`` writes both releases).
-  The views are the same kinds, under the same names, as above.
-* The outline, the pins and their order are unchanged. The pin list and the
-  pins of the LEF view are equal to release 1.1's, and ``make handoff``
-  fails if they differ. Sign-off's frozen check also holds the ports, pin
-  shapes, pin order, outline, clock tree and every placed cell of release
-  1.1.
-* The clock tree is unchanged, cell for cell. The clock arrivals at the
-  registers are those of release 1.1 within 0.1 ps (the project's clock
-  check on both: mean 298.8 ps at SS and 193.3 ps at FF, latest register
-  331.2 ps at SS against 331.1 ps), since the router moved a few clock
-  wires beside the changed nets.
-* Port timing is unchanged but for the ready outputs (``bundle_ready``,
-  ``const_ready``, ``fetch_ready``), whose worst path comes from ``rst_n``
-  through the core reset, which now also feeds the new counter logic. In
-  the Liberty views their setup slack is 8.6 ps smaller at SS (6.2 ps at TT
-  and 5.2 ps at FF), and sign-off's output setup at SS is +52.6 ps against
-  +57.0 ps in release 1.1. Every other port group moved by 0.3 ps at most.
-  ``make check-abstract-eco1`` holds each view of the ECO to its routed
-  block within 1.0 ps, as for release 1.1.
-* The supply is unchanged: the grid and the feed points are release 1.1's.
+* The function of the illegal-bundle counters, as in release 1.2: each
+  ``ILLEGAL_w`` holds at 0xFFFF until software clears it. Nothing else
+  changes at the ports. The latency, the bank schedule and the outside
+  delays of section "Timing" are unchanged.
+* The outline, 183.1 x 290.5 um (53,198 um2) in place of 182.8 x 290.0 um,
+  because the netlist grew by the counters' logic and the per-lane clock
+  gates, and the core is sized from it.
+* Every signal pin. The sequencer's pins now lie between the west SRAMs,
+  on M4 and M6, from y = 87.8 to 202.7 um, with the bundle port, the fetch
+  return and the constant fill in the same order from the north as before.
+  The ALU's pins keep the lane and slot order from north to south, but the
+  east edge now holds M4 pins between the east SRAMs and M6 pins along its
+  whole length. The north pins lie outside the north SRAMs, from
+  x = 20.5 to 162.0 um. Take the positions from the new LEF view or pin
+  list, as before.
+* The east edge straps, which moved with the outline (section "Supply").
+  The M7 straps keep their pitch and their x positions from the west edge.
+
+Releases 1.1 and 1.2 build from commit 01fb960, with their ECO stage and
+views.
 
 Open items
 ----------

@@ -395,9 +395,9 @@ A bundle is illegal if its non-empty slots
 
 An illegal bundle is accepted and issued in its frame with ``alu_illegal`` set,
 writes nothing, changes neither PV nor PS, and adds 1 to ``ILLEGAL_w`` of its
-wavefront. From release 1.2, ``ILLEGAL_w`` stops at 0xFFFF and holds there
-until software clears it, so a read never returns less than an earlier read
-since the last clear. In release 1.1 the counter wraps from 0xFFFF to 0.
+wavefront. ``ILLEGAL_w`` stops at 0xFFFF and holds there until software
+clears it, so a read never returns less than an earlier read since the last
+clear (from release 1.2; in release 1.1 the counter wraps from 0xFFFF to 0).
 
 Fetch return
 ------------
@@ -518,8 +518,7 @@ writes.
    * - 0x020 + 4w
      - ``ILLEGAL_w``
      - read; a write clears it
-     - [15:0] illegal bundles of wavefront w, holding at 0xFFFF (release
-       1.2; release 1.1 wraps)
+     - [15:0] illegal bundles of wavefront w, holding at 0xFFFF
      - 0
    * - 0x040
      - ``DBG_ADDR``

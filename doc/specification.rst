@@ -432,9 +432,9 @@ span at most 25 um. A leaf drove two flops 84 um apart in run 9, and with a
 bound of 40 um one drove flops 26 um from its buffer across the z-w channel
 in run 14, and in both the routed clock slew at TT broke the 60 ps limit.
 The clock pins of the SRAMs' gates are taken off the net while the tree is
-built, and each gate is then hung on the register tree through a buffer of its own, aimed 60 ps before
-the mean register arrival at SS, which covers part of the SRAMs' 50 ps input
-hold time. Every SRAM is tapped at the root of its tree, because the nets
+built, and each gate is then hung on the register tree through a buffer of
+its own, aimed 60 ps before the mean register arrival at SS, which covers
+part of the SRAMs' 50 ps input hold time. Every SRAM is tapped at the root of its tree, because the nets
 near an SRAM in a corner are leaves and the levels of the tree lie 60 to
 90 ps apart. Its buffer stands half way from the root driver to the SRAM, and
 delay cells (``HB2xp67``) at the SRAM bring its clock up to the aim, each
@@ -520,8 +520,8 @@ the site grid, and a corner pair 2 x 16.72 + 16.308 = 49.748 um. The banks
 are 84 um high, which leaves a middle band of 286.2 - 2 x 84 = 118.2 um
 between the south and north pairs, and a middle column of
 178.794 - 2 x 49.748 = 79.3 um between the west and east pairs. A constant
-bank at the middle of that column leaves 31.3 um of rows on each side of
-it.
+bank at the middle of that column leaves 31.3 um on each side of it, and
+29.1 um of rows between the keep-outs.
 
 The macros block M1 to M4, which leaves M6 as the only horizontal routing
 layer over a bank. The read data leave each corner through its channel and
