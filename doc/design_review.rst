@@ -293,7 +293,7 @@ the trial had passed its gate. Nothing in the requirements was eased.
      - serious
      - No stage. The read paths must fit the existing stage.
      - run 22 (over 250 ps of setup slack at SS on every bank read path),
-       and sign-off timing of the release (run 24)
+       and sign-off timing of the release (run 25)
    * - R15
      - The east pins do not fit between the east pairs at the steps first
        named.
@@ -311,7 +311,7 @@ the trial had passed its gate. Nothing in the requirements was eased.
      - minor
      - The trial landed in commit b2a1459, which the next commit reverted.
        The floorplan became main's in one commit after the gate.
-     - runs 22 and 24
+     - runs 22 and 25
    * - V1
      - The tap rule aimed the tap net and not the SRAM's clock pin, so the
        buffer, the gate and the wire came on top.
@@ -324,7 +324,7 @@ the trial had passed its gate. Nothing in the requirements was eased.
        if it takes the clock closer to it. The stage reports each SRAM's
        clock against its aim.
      - ``reports/5_cts_sram_taps.rpt`` and ``make check-clock`` (SRAMs at
-       SS and FF) in run 24, with sign-off hold at FF
+       SS and FF) in run 25, with sign-off hold at FF
    * - V2
      - The widening tap search can still put the taps at the root in the
        middle of the die.
@@ -335,7 +335,7 @@ the trial had passed its gate. Nothing in the requirements was eased.
        net early enough, and each SRAM's buffer stands half way from the
        root driver to its SRAM, so that no two buffers of different corners
        stand together. A branch of its own for each corner was not built.
-     - sign-off drop map of run 24
+     - sign-off drop map of run 25
    * - V3
      - The 2.7% estimate spreads the logic over the whole cross-shaped
        region, which is the best case. With the logic in the middle band the
@@ -348,7 +348,7 @@ the trial had passed its gate. Nothing in the requirements was eased.
        middle band. A denser M6 grid over the middle band was not tried,
        because a denser M6 grid failed global routing in run 12. The stale
        risk line is corrected.
-     - sign-off drop of run 24
+     - sign-off drop of run 25
    * - V4
      - The M7 share of 24.6% holds only for one alignment of the straps to
        the M7 tracks.
@@ -358,7 +358,7 @@ the trial had passed its gate. Nothing in the requirements was eased.
      - No change. The strap check counts the tracks that each strap of the
        routed DEF blocks on the real track grid, so it would fail an
        alignment that blocks 12.
-     - ``make check-straps`` in run 24
+     - ``make check-straps`` in run 25
    * - V5
      - The channel rows came out 13.986 um wide.
      - The channel edges are off the site grid, and the rows lose a site at

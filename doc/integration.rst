@@ -119,7 +119,8 @@ Supply
 
 The supply pins are all on M7. The M7 straps run north to south in pairs of
 0.544 um straps every 6.08 um, and each ends at the north and south edges in
-a pin. In the west and east die margins an M7 edge strap of each net runs the
+a pin. Six pairs stand up to 2.05 um off that pitch, beside the SRAMs'
+keep-outs; take the places from the LEF view or the pin list. In the west and east die margins an M7 edge strap of each net runs the
 full height of the block, and each is one pin along its whole length.
 
 .. list-table::
@@ -405,7 +406,9 @@ brings the static drop under 3%. For you it changes:
   x = 20.5 to 162.0 um. Take the positions from the new LEF view or pin
   list, as before.
 * The east edge straps, which moved with the outline (section "Supply").
-  The M7 straps keep their pitch and their x positions from the west edge.
+  The M7 straps keep their pitch and their x positions from the west edge,
+  except six pairs beside the SRAMs' keep-outs, which stand up to 2.05 um
+  off the pitch.
 
 Releases 1.1 and 1.2 build from commit 01fb960, with their ECO stage and
 views.

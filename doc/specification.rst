@@ -600,8 +600,9 @@ that it crosses, the edge straps included. M6 and M7 therefore form one mesh.
      - Joined to
    * - M7
      - Pairs of VDD and VSS straps, 0.544 um wide and 0.544 um apart, every
-       6.08 um from x = 2.5 um, and one edge strap of each net in each of the
-       west and east die margins
+       6.08 um from x = 2.5 um, except that a pair that would lie on a
+       macro's keep-out beside rows moves onto those rows; and one edge
+       strap of each net in each of the west and east die margins
      - The north and south edges, the M6 straps, and the rails by stacks
    * - M6
      - Pairs of 0.288 um straps every 4.32 um, each centred on a rail of its
@@ -616,6 +617,17 @@ that it crosses, the edge straps included. M6 and M7 therefore form one mesh.
        joined to it along its length
      - The M7 straps, by stacks from M2 to M7 where a strap crosses a rail of
        its net
+
+A rail joins M7 only where a strap of its net crosses it. Where a pair of
+M7 straps falls on a macro's keep-out, the rows that end at the keep-out are
+fed from one side only, over up to a whole pitch: in the first release 2.0
+layout a 28 uW clock buffer at such a row end, 4.5 um from its VDD stack
+beside the north-east SRAM pair, dropped 23.0 mV (3.28%) on VDD and 3.05% on
+VSS, where the rest of the die dropped at most 2.63% (run 24). The grid
+script therefore moves each pair that would cover a keep-out band beside
+rows onto those rows, 0.2 um from the band. Six of the 30 pairs move, by
+0.62 to 2.05 um, at the SRAMs' edges that face rows; the strap count, and
+with it the track share, stays as it was.
 
 The rails are joined as in the kit's own grids. A stack that started on the
 M1 rail with a short M2 pad left the pad's end 2 nm past its V1 cut, and the
@@ -694,9 +706,12 @@ clock buffers at the centre, among them the buffers of five SRAM clocks
 hung at the root. The release therefore places the logic at a density of
 50% in place of 60%, which spreads it beyond the middle band, and stands
 each SRAM's clock buffer half way to its SRAM (section "Clock trees"). With
-both, the layouts of run 23 dropped at most 2.69% (run 23). The figures of
-the release are in the README.
-The drop figures of each run are in the run records and the README.
+both, trials 23b and 23c dropped at most 2.69%, with the feed points of
+the previous outline (run 23). Trial 23d and the first release layout (run
+24), with the feed points of their own outline, dropped 3.28% at one clock
+buffer at the end of a row beside an SRAM's keep-out, which the moved M7
+pairs above remove; the rest of those dies
+dropped at most 2.63%. The figures of the release are in the README.
 
 Technology set-up and flow
 --------------------------
@@ -751,7 +766,7 @@ step are listed in ``tools/README.rst``.
 Releases
 ~~~~~~~~
 
-Release 1.1 was the first signed-off layout, and release 1.2 a functional
+Release 1.1 was the first hand-off layout, and release 1.2 a functional
 ECO on its routed database that made the illegal-bundle counters hold at
 0xFFFF. Both build from commit 01fb960 (``make final`` and ``make eco1``
 there). Release 2.0 is a respin with the SRAMs in the corners

@@ -26,8 +26,75 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $PDN_RAIL_WIDTH -followpins
 add_pdn_stripe -grid core -layer M2 -width $PDN_RAIL_WIDTH -followpins
-add_pdn_stripe -grid core -layer M7 -width $PDN_M7_WIDTH -spacing $PDN_M7_SPACING \
-  -pitch $PDN_M7_PITCH -offset $PDN_M7_OFFSET -snap_to_grid -extend_to_boundary
+
+# M7 pairs, each a VDD and a VSS strap, every PDN_M7_PITCH from the core's
+# west edge. A rail joins M7 only where a strap of its net crosses it, so a
+# pair that falls on a macro's keep-out leaves the rows beside it fed from
+# one side over up to a whole pitch. Such rows held the worst drop of the
+# release 2.0 layout (a 28 uW clock buffer 4.5 um from its VDD stack, at the
+# end of a row beside the north-east SRAM pair). A pair that would cover a
+# keep-out band beside rows therefore moves off it, onto those rows, keeping
+# PDN_M7_ROW_END_MARGIN from the band.
+set core [$block getCoreArea]
+set pair_width [expr {2 * $PDN_M7_WIDTH + $PDN_M7_SPACING}]
+set keepout_bands {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set mx1 [expr {[$box xMin] / $dbu}]
+  set mx2 [expr {[$box xMax] / $dbu}]
+  set core_x1 [expr {[$core xMin] / $dbu}]
+  set core_x2 [expr {[$core xMax] / $dbu}]
+  # the west band has rows to its west, the east band rows to its east
+  # macros above one another share a band
+  if {$mx1 - $MACRO_HALO > $core_x1 + 0.001 && ![info exists band_seen(west,$mx1)]} {
+    set band_seen(west,$mx1) 1
+    lappend keepout_bands [list [expr {$mx1 - $MACRO_HALO}] $mx2 west [$inst getName]]
+  }
+  if {$mx2 + $MACRO_HALO < $core_x2 - 0.001 && ![info exists band_seen(east,$mx2)]} {
+    set band_seen(east,$mx2) 1
+    lappend keepout_bands [list $mx1 [expr {$mx2 + $MACRO_HALO}] east [$inst getName]]
+  }
+}
+set pairs [expr {int(([$core dx] / $dbu - $PDN_M7_OFFSET + $PDN_M7_WIDTH / 2.0) / $PDN_M7_PITCH) + 1}]
+set moved 0
+for {set k 0} {$k < $pairs} {incr k} {
+  set offset [expr {$PDN_M7_OFFSET + $k * $PDN_M7_PITCH}]
+  # the pair's extent, from the west edge of its VDD strap
+  set x1 [expr {[$core xMin] / $dbu + $offset - $PDN_M7_WIDTH / 2.0}]
+  set x2 [expr {$x1 + $pair_width}]
+  if {$x2 > [$core xMax] / $dbu} {
+    break
+  }
+  foreach band $keepout_bands {
+    lassign $band b1 b2 side name
+    if {$side eq "west"} {
+      # rows end at b1: the pair covers the band if it reaches past b1
+      # without lying wholly over the macro
+      if {$x2 > $b1 - $PDN_M7_ROW_END_MARGIN && $x1 < $b1 + $MACRO_HALO} {
+        set shift [expr {$b1 - $PDN_M7_ROW_END_MARGIN - $x2}]
+      } else {
+        continue
+      }
+    } else {
+      if {$x1 < $b2 + $PDN_M7_ROW_END_MARGIN && $x2 > $b2 - $MACRO_HALO} {
+        set shift [expr {$b2 + $PDN_M7_ROW_END_MARGIN - $x1}]
+      } else {
+        continue
+      }
+    }
+    set offset [expr {$offset + $shift}]
+    set x1 [expr {$x1 + $shift}]
+    set x2 [expr {$x2 + $shift}]
+    incr moved
+    puts [format "M7 pair %d moved %+.3f um off the %s keep-out of %s" $k $shift $side $name]
+  }
+  add_pdn_stripe -grid core -layer M7 -width $PDN_M7_WIDTH -spacing $PDN_M7_SPACING \
+    -pitch $PDN_M7_PITCH -offset $offset -number_of_straps 1 -snap_to_grid -extend_to_boundary
+}
+puts "$moved of $k M7 pairs moved off a keep-out"
 add_pdn_connect -grid core -layers {M1 M2}
 # A pitch on the cuts keeps the V6 cuts 45 nm apart, as the deck needs.
 add_pdn_connect -grid core -layers {M2 M7} -min_width_layers {M3 M4 M5 M6} -cut_pitch $PDN_CUT_PITCH

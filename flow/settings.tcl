@@ -135,6 +135,8 @@ set PDN_M7_WIDTH 0.544
 set PDN_M7_SPACING 0.544
 set PDN_M7_PITCH 6.08
 set PDN_M7_OFFSET 0.63
+# Least distance of a moved M7 pair from a macro's keep-out band (grid script)
+set PDN_M7_ROW_END_MARGIN 0.2
 set PDN_CUT_PITCH 0.078
 set PDN_M6_WIDTH 0.288
 set PDN_M6_PITCH 4.32

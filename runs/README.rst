@@ -297,3 +297,14 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - 92,198 to 93,833
      - 12,836 to 13,007
      - ``r23_release_layout.rst``
+   * - 24
+     - 812d27c (first attempt at 483c89c, ended by a machine shutdown)
+     - release 2.0 candidate, routed; sign-off through DRC, and sign-off's power and drop checks: VDD 3.28%, VSS 3.05% at a row end beside an SRAM's keep-out; stopped
+     - +24.3 (routed)
+     - 0
+     - +15.0
+     - 0
+     - 0 router, sign-off passed (114 windows)
+     - 94,976
+     - 13,168
+     - ``r24_release_candidate.rst``
