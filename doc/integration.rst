@@ -165,12 +165,13 @@ follows.
      - From the chip supply to the strap ends at the block edge
      - 3% less the block's measured drop
 
-Sign-off measured 6.06% on VSS (42.4 mV) and 5.96% on VDD (41.7 mV) at worst in run 17, in the channel between the
-z and w bank columns, with the feed on M7 at the places above. As long as the
-block's figure exceeds 3%, no share is left for the top level, and the block
-misses this target. The analysis counts 4 mW for each of the eight 256x128
-macros and 2.5 mW for each of the two 256x64 macros, beside the power of the
-workload run (the macros' own power included), so the figure is an estimate.
+Sign-off measured 2.56% on VDD (17.9 mV) and 2.63% on VSS (18.4 mV) at
+worst in run 25, in the middle band over the logic, with the feed on M7 at
+the places above. That leaves 0.37% of the 3% on VSS (0.44% on VDD), about
+2.6 mV, for your path from the chip supply to the block's strap ends. The
+analysis counts 4 mW for each of the eight 256x128 macros and 2.5 mW for
+each of the two 256x64 macros, beside the power of the workload run (the
+macros' own power included), so the figure is an estimate.
 
 The straps take 24.6% of the M7 tracks (64 straps, the edge straps included)
 and 20.5% of the M6 tracks (133 straps), against 25% on each.
@@ -221,7 +222,8 @@ The ``*_ready`` outputs come straight from registers. The sequencer uses them
 in the same cycle, and its logic behind them has 400 ps.
 
 The block's own clock trees give these mean arrivals at its registers, from
-the clock pins and midway between early and late, in sign-off of run 17:
+the clock pins and midway between early and late, in sign-off of run 25
+(release 2.0):
 
 .. list-table::
    :header-rows: 1
@@ -230,25 +232,26 @@ the clock pins and midway between early and late, in sign-off of run 17:
      - ``clk`` mean arrival
      - ``hclk`` mean arrival
    * - SS 0.63 V 100 C
-     - 277.2 ps
-     - 69.5 ps
+     - 293.8 ps
+     - 90.2 ps
    * - TT 0.7 V 25 C
-     - 214.9 ps
-     - 50.4 ps
+     - 229.3 ps
+     - 69.8 ps
    * - FF 0.77 V 0 C
-     - 182.2 ps
-     - 40.4 ps
+     - 194.8 ps
+     - 58.7 ps
 
-The skew of ``clk`` over its registers is 49.9 ps in sign-off, whose port
-registers lie within 18.9 ps of their mean arrival at SS. By the project's
-clock check every register lies within 32.4 ps of the mean at SS (29.2 ps at
-FF), against 50 ps, and the arrivals spread over 53.4 ps at SS and 44.0 ps at
-FF (run 19, which repeats run 17's layout). The worst clock slew at a register is 26.3 ps at TT. The
+The skew of ``clk`` over its registers is 36.5 ps in sign-off, whose port
+registers lie within 15.1 ps of their mean arrival at SS. By the project's
+clock check every register lies within 21.8 ps of the mean at SS (13.3 ps at
+FF), against 50 ps, and the arrivals spread over 40.8 ps at SS and 26.3 ps
+at FF (run 25). The worst clock slew at a register is 25.4 ps at TT. The
 SRAMs are clocked through gates of their own, with late arrivals between
-218.7 and 330.5 ps at SS, against 277.7 to 331.1 ps at the registers.
+174.4 and 238.8 ps at SS by the same check, against 301.1 to 341.9 ps at the
+registers.
 
-The block keeps at least 10 ps of hold slack at FF on its own (+13.2 ps in
-run 17), because a top level's flat timing reads a block's hold 4 to 6 ps
+The block keeps at least 10 ps of hold slack at FF on its own (+15.5 ps in
+run 25), because a top level's flat timing reads a block's hold 4 to 6 ps
 worse than the block alone.
 
 The ALU must return each quarter's results exactly seven cycles after the
@@ -275,7 +278,7 @@ Scan
    * - Ports
      - Use
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 16 chains on ``clk``, about 750 flops each (estimate)
+     - 16 chains on ``clk``, of 837 or 838 flops each (run 25)
    * - ``scan_in[16]``, ``scan_out[16]``
      - One chain on ``hclk``
    * - ``scan_en``
@@ -344,8 +347,8 @@ worst setup and hold slack of each port group with the routed block's own at
 the same corner, with the block's SPEF. Both views count the port delays
 from the clock edge at the block's pins, so the slacks themselves are not the
 budgets above, and the SDC's 5% derates stay on in both, so apply the same
-derates to the model's arcs at the top level. On the views of run 17 every
-group agrees within 1.0 ps at every corner:
+derates to the model's arcs at the top level. On the views of run 25 every
+group agrees within 1.2 ps at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -355,22 +358,22 @@ group agrees within 1.0 ps at every corner:
      - Largest hold difference
      - Fabric reset setup difference
    * - SS
-     - -0.6 ps (scan inputs)
-     - +1.0 ps (east inputs)
-     - +214.9 ps
+     - -1.1 ps (east inputs)
+     - +0.7 ps (west inputs)
+     - +244.1 ps
    * - TT
-     - -0.6 ps (AHB outputs)
-     - +0.9 ps (east inputs)
-     - +199.7 ps
+     - -1.2 ps (east inputs)
+     - +0.8 ps (scan inputs)
+     - +202.2 ps
    * - FF
-     - -0.7 ps (AHB outputs)
-     - -0.5 ps (AHB inputs)
-     - +170.0 ps
+     - -1.2 ps (east inputs)
+     - +0.3 ps (east inputs)
+     - +173.0 ps
 
 The fabric reset is shown apart. Its bound into ``clk`` is set with
 ``-ignore_clock_latency``, which a Liberty arc cannot carry, because the arc
 holds the clock tree, so the model reads its setup late by the tree's early
-arrival at the synchronizer (170 to 215 ps). The path has more than 800 ps of
+arrival at the synchronizer (173 to 244 ps). The path has more than 800 ps of
 slack in the block. The check fails when the SS view is timed at FF
 (``make check-abstract-selftest``).
 
@@ -413,20 +416,28 @@ brings the static drop under 3%. For you it changes:
 Releases 1.1 and 1.2 build from commit 01fb960, with their ECO stage and
 views.
 
+Releases 1.1 and 1.2 were not signed off: both missed the static drop,
+6.06% on VSS (42.4 mV) and 5.96% on VDD against 3%, with the SRAMs in four
+columns west of centre (runs 19 and 20b), which left the top level no
+share of the limit.
+
+Sign-off
+--------
+
+Release 2.0 is signed off: ``make signoff`` from a clean checkout ended
+with SIGNOFF PASS, and every one of the project's own checks passed (run
+25). DRC found no marker in any window that it checked: each sign-off run
+checks 114 of the die's 570 windows of 10 um, and eight draws on the GDS of run 25 checked 322 of the 570 windows together.
+Of the 248 windows that no draw checked, 154 lie wholly or partly over an
+SRAM, 20 along the die edge, and 74 mostly in the channels between the
+paired banks of each corner and beside the constant banks.
+
 Open items
 ----------
 
-The block is not signed off, in either release. This item is open, and
-stands in ``signoff/pending`` with its figure (run 19, whose layout equals
-run 17's and run 20's; the ECO of release 1.2 reads the same in run 20b):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure in runs 17 and 19
-     - Cause
-   * - Static drop, each rail
-     - 6.06% on VSS (42.4 mV) and 5.96% on VDD (41.7 mV), against 3%
-     - The feed on M7 at the block edges alone, within 25% of the M6 and M7
-       tracks. You have no share of the 3% left.
+* DRC of the windows that no draw checked (above).
+* The SRAMs have typical-only timing and power views, so the arcs through
+  them, the drop and the power are estimates.
+* By the project's clock check on the routed wires, the SRAM clocks arrive
+  81 to 146 ps before the mean register arrival at SS, where the tree aimed
+  at 60 ps; sign-off's setup and hold pass with it.

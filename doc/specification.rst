@@ -444,8 +444,12 @@ In run 22, taps on nets of the closest latency anywhere put five SRAM
 buffers at the root in the middle of the die, and in run 23 ten buffers
 side by side at one tap raised the drop there by 5 mV over its
 surroundings. The banks of the south corners lie about 160 um from the
-root and their clocks arrive up to 45 ps after the aim, still before the
-mean register arrival.
+root. In the release (run 25) the SRAM clocks stood at 211.8 to 255.6 ps at
+the tree stage against an aim of 226.8 ps, up to 29 ps after it and still
+before the mean register arrival. On the routed wires the project's clock
+check reads them 81 to 146 ps before the mean register arrival at SS, more
+than the 60 ps aimed at; no stage re-aims them after routing, and
+sign-off's setup and hold pass with them.
 The gate is sized up to ``ICGx4`` for the SRAM's 25 fF clock pin.
 ``scan_en`` is timed as a core input in the flow, so it gets its own buffer
 tree.

@@ -308,3 +308,14 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - 94,976
      - 13,168
      - ``r24_release_candidate.rst``
+   * - 25
+     - a4778b9
+     - release 2.0: ``make signoff`` from a clean checkout, SIGNOFF PASS, every own check passed; drop VDD 2.56%, VSS 2.63%
+     - +47.1 (sign-off)
+     - 0
+     - +15.5 (sign-off)
+     - 0
+     - 0 router; sign-off passed, 322 of 570 windows in eight draws
+     - 92,227
+     - 13,113
+     - ``r25_release.rst``

@@ -8,163 +8,172 @@ sources) with their opcodes to the ALUs on its east edge. ALU results and
 texture fetch returns are written back, and an AHB-Lite slave on the north
 edge gives software the register bases, illegal-bundle counters and debug
 reads. The block is built for 1.0 GHz in ASAP7 with the metal stack cut to
-seven layers (M1 to M7), at 52,435 synthesized cells and ten SRAM macros.
+seven layers (M1 to M7), at 53,319 synthesized cells and ten SRAM macros.
 
 ![Layout of isu_slice](doc/isu_slice_layout.png)
 
-The picture shows the routed block of run 17 (182.8 x 290.0 um; run 19 built
-the same layout, with an equal final DEF), drawn from
-its final DEF by `flow/draw_overview.py` through `make readme-picture`. The
-dark boxes are the SRAMs. The bank columns x, y, z and w stand west of centre
-with quarter pair 0 above pair 1, and the constant banks (c) sit under x and
-y. Each standard cell is coloured by the unit whose registers it feeds, and the
-thin red and grey lines are the M7 and M6 supply straps, with the M7 edge
-straps in the west and east margins.
+The picture shows the routed block of release 2.0 (183.1 x 290.5 um), drawn
+from the final DEF of run 25 by `flow/draw_overview.py` through `make
+readme-picture`. The dark boxes are the SRAMs: two register banks in each
+corner, facing one channel, and the constant banks at the middle of the
+south and north edges. Each standard cell is coloured by the unit whose
+registers it feeds, and the thin red and grey lines are the M7 and M6 supply
+straps, with the M7 edge straps in the west and east margins.
 
 ## Status
 
-The design is **not signed off**. The figures below come from run 20, which
-`make signoff` built from a clean checkout at commit 86049e6 with an empty
-`build/`: synthesis, every layout stage and the GDS of release 1.1, the
-first ECO on its routed database (release 1.2), the sign-off runs of both
-with `signoff` 1.6d and `--record` (runs/signoff.csv), and the project's own
-checks on both. Release 1.1's run ended as in run 19, and its layout and
-every figure equal run 19's. The ECO's run, side by side with it, was
-stopped by the kernel for memory in its routing check, so `make signoff`
-exited with 2; it was run again alone in the same checkout (run 20b), and
-`make signoff` now runs the two one after the other (commit e18362f).
-`make handoff` then wrote the hand-off views of both in that checkout.
-Every open item stands in `signoff/pending` with its figure, and `runs/`
-records each run that decided something.
+The design is **signed off** as release 2.0: `make signoff
+PNR_THREADS=10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` from a clean
+checkout of commit a4778b9 with an empty `build/` ended with
 
-Both sign-off runs ended with SIGNOFF OPEN, with the static drop alone
-open, and every frozen item of the ECO passed. Every one of the project's
-own checks passed on both; the floorplan check reads the placed design,
-which the ECO does not have, so on the ECO the frozen check stands in for
-it. The timing model check passed on the views of both.
+```
+SIGNOFF PASS isu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
 
-Closed: setup and hold in both modes at every corner, with 13.2 ps of hold at
-FF for the top level; clock trees, clock slew and the project's clock check; DRC, with no V1.S.3 or
-V0.M1.AUX.3 marker in the default draw of windows or in two others; LVS,
-routing, grid, electrical limits, power; the testbench (12 runs, and the
-saturation run from release 1.2) and the
-crossing testbench of the AHB slave, coverage, mutants, gate-level
-simulation, equivalence, netlist structure and clock-domain crossings; and
-the project's own checks of SLVT share, strap share, layers above M7, scan
-shift, unknown control outputs and floorplan with the east pin order, and
-the timing model check of the hand-off views.
+and every one of the project's own checks passed (run 25,
+[runs/r25_release.rst](runs/r25_release.rst)). It exited 0 after 2 h 45 min
+on 15 cores: about 10 minutes to the GDS and the rest in the sign-off run
+and the own checks. `make handoff` wrote every view in that checkout, and
+`make check-abstract` passed on them. The figures in this README come from
+run 25 unless a row names another run; the commits after a4778b9 change
+documents and run records only.
 
-Open: the static drop, 6.06% on VSS (42.4 mV) and 5.96% on VDD (41.7 mV)
-against 3%, worst in the channel between the z and w bank columns, in both
-releases. The block
-has no metal above M7, so the top level can join its supply only on M7 at
-the block edges, and the 3% target cannot be met within the 25% track limit
-(specification, section "Power grid"). Three attempts lowered it from 11.92% in run 10: the SRAMs joined to
-the grid along their whole height (run 11, 7.87%), a denser M6 grid, which
-failed global routing (run 12), and clock gates on the SRAMs, which took the
-workload from 92.7 to 76.1 mW (run 13, 5.99%). The target is missed, and no
-share of the 3% is left for the top level. Not bounded and noted: the
-spread of `clk` at the registers is 53.4 ps at SS (44.0 ps at FF), from
-gated groups whose registers lie across the die behind one clock gate
-(run 18). The SRAM clocks are aimed 60 ps before the mean register arrival
-of the tree stage (297.7 ps at SS) and arrive at 218.7 to 279.3 ps, except for
-`u_bank_z_0.u_ram` at 330.5 ps, on a late tap near its gate; sign-off's
-setup and hold pass with it, and it was not worked on (run 19).
+Closed: setup and hold in both modes at every corner (+47.1 ps of setup at
+SS, +15.5 ps of hold at FF), the static drop (2.56% on VDD, 2.63% on VSS,
+against 3%), clock trees, clock slew and the project's clock check, LVS,
+routing, grid, electrical limits, power, the testbench (16 runs with the
+saturation run), coverage, mutants, gate-level simulation, equivalence,
+netlist structure, clock-domain crossings, the lock of the specification's
+limits, and the own checks of SLVT share, strap share, layers above M7,
+scan shift, unknown control outputs and floorplan with the east pin order,
+and the timing model check of the hand-off views.
 
-## Release 1.2
+DRC passed with no marker of a rule that sign-off judges in every window
+that was drawn (it does not judge the 10 rules that the kit's stock blocks
+break too: 109,660 such markers in the sign-off run's draw). Sign-off checks
+114 of the die's 570 windows of 10 um in each run, and eight draws on
+the GDS of run 25 (the sign-off run's own, and seeds 2, 3, 4, 5, 8, 9 and 10,
+each run as `signoff run signoff/isu_slice.toml --only drc --seed N -j 3` or `-j 4`
+with its own `--out`) checked 322 of the 570 windows together. Of the 248
+windows that no draw checked, 94 lie more than half over an SRAM, 60 partly
+over one, 20 in the outer ring of windows along the die edge, and 74
+elsewhere, mostly in the channels between the paired banks of each corner
+and in the middle column beside the constant banks, where cells are sparse;
+the draws fell mostly on the logic (map in
+[runs/r25_release.rst](runs/r25_release.rst)).
 
-Release 1.2 makes each illegal-bundle counter `ILLEGAL_w` hold at 0xFFFF
-until software clears it, where release 1.1 wraps to 0. Nothing else
-changes. It is the first ECO on the routed database of release 1.1, built
-by the `make signoff` of run 20 at commit 86049e6 and signed off in run 20b
-in the same checkout. The RTL and
-bench changes are the patches in `eco/`, which make applies to a copy of the
-sources; the RTL and flow of release 1.1 are unchanged, and `make final`
-still rebuilds its final DEF byte for byte. The stage, `make eco1`,
-synthesizes the patched RTL, builds the counters' new next-state logic into
-the routed database with every start cell locked, removes the logic left
-without a load, repairs the new logic alone, routes the changed nets and
-fills (specification, section "Functional ECOs"; runs/r20_eco1.rst).
-The later commits change the order of the two sign-off runs in `make
-signoff`, the pin-list compare of `make handoff` (which skips the list's
-title line, as it did in run 20's checkout), the picture script, one unused
-line of the ECO stage (its final DEF stays equal to run 20's) and documents.
+Open, or not checked in full:
 
-![The counters' window after the ECO](doc/isu_slice_eco1_window.png)
+- DRC of the windows that no draw checked (above).
+- The two mutants 100 and 105 of sign-off's mutation test (the capture
+  enables of the collectors) survive its testbench, which may not reach
+  inside the design; the collector capture check (`make collector-check`),
+  bound into the slice, fails on both (runs/r05_mutants.rst).
+- The SRAMs' timing and power views are typical only, so the figures that
+  rest on them (read and write paths, the drop) are estimates.
+- By the own clock check on the routed wires, the SRAM clocks arrive 81 to
+  146 ps before the mean register arrival at SS, against 60 ps aimed at the
+  tree stage (run 25); sign-off's setup and hold pass with it, and the gap
+  was not traced in full.
 
-The picture shows the window of the ECO (x 26 to 56 um, y 167 to 211 um)
-between the bank columns x and y, drawn from the ECO's final DEF by
-`flow/draw_eco.py` (`make eco1-readme-picture`): the new cells in red, the
-128 counter registers in blue and the other cells of release 1.1 in grey,
-with the SRAMs at either side. Every grey and blue cell stands where it
-stood in release 1.1.
+## Release 2.0
 
-| Figure | Release 1.2 (ECO) | Release 1.1 |
+Release 2.0 is a respin. The ten SRAMs stand against the fed edges of the
+block, two banks in each corner and the constant banks at the middle of the
+south and north edges, because the SRAMs draw about two thirds of the supply
+current and the top level feeds the grid only at the block's edges
+(specification, sections "Floorplan" and "Power grid"). Releases 1.1 and 1.2
+had them in four columns west of centre and dropped 6.06% on VSS. The trial
+layout of run 22 dropped 2.90% on VDD and 2.93% on VSS with this placement,
+with no global-route overflow and more than 250 ps of setup slack at SS on
+every bank read path, so the respin went ahead.
+
+Against release 1.2 it changes:
+
+- RTL: the illegal-bundle counters hold at 0xFFFF, as release 1.2's ECO made
+  them, and the operand and result registers get a clock gate for each lane
+  (commit 18dca18), since one gate spread their 1,005 and 320 registers over
+  206 and 240 um of the die in release 1.1. The latency and the bank schedule
+  are unchanged. The saturation run is part of the testbench and of
+  sign-off's configuration.
+- Outline: 183.114 x 290.520 um (53,198 um2) in place of 182.844 x
+  289.980 um, since the netlist grew and the core is sized from it.
+- Pins: every signal pin moved. The west pins and the east M4 pins lie
+  between the corner SRAMs, the east M6 pins along the whole east edge, the
+  north pins outside the north SRAMs (doc/integration.rst, section "Release
+  2.0").
+- Clock: each SRAM's clock is taken at the root of the tree, buffered half
+  way to the SRAM and padded with delay cells up to its aim.
+- Placement at a density of 0.50 in place of 0.60.
+
+| Figure | Release 2.0 (run 25) | Release 1.2 (run 20b) |
 |---|---|---|
-| Cells added, removed, resized, moved | 661, 672, 0, 0 (goals: at most 800 added, none moved) | |
-| Nets rerouted | 1,977 (goal: at most 2,000) | |
-| Setup at SS, functional | +27.6 ps (`rst_n` to `u_intake.illegal_count_q[5][0]`) | +39.2 ps |
-| Hold at FF | +13.2 ps | +13.2 ps |
-| Cells and cell area | 95,111, 12,911.7 um2 | 95,122, 12,918.5 um2 |
-| Power, workload at TT | 77.07 mW | 77.06 mW |
-| Static drop, VSS and VDD | 6.06% (42.4 mV), 5.96% (41.7 mV) | 6.06%, 5.96% |
-| DRC | passed in the default draw and seeds 2 and 3 | passed in three draws |
-| Pins and outline | equal to release 1.1 (frozen check and pin list) | |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (drop) |
+| Setup at SS, functional and shift | +47.1 ps, +187.9 ps | +27.6 ps functional |
+| Hold at SS and FF | +38.1 ps, +15.5 ps | +13.2 ps at FF |
+| Static drop, VDD and VSS | 2.56% (17.9 mV), 2.63% (18.4 mV) | 5.96%, 6.06% (42.4 mV) |
+| Worst drop lies | in the middle band, over the logic | between the z and w bank columns |
+| Power, workload at TT | 74.32 mW (51.66 mW in the SRAMs) | 77.07 mW |
+| Cells and cell area | 92,227, 13,112.8 um2 | 95,111, 12,911.7 um2 |
+| Wire | 1,181,916 um | 1,307,220 um (release 1.1) |
+| Die | 183.114 x 290.520 um, 53,198 um2 | 182.844 x 289.980 um, 53,021 um2 |
+| Clock spread at the registers, SS | 40.8 ps (largest offset 21.8 ps) | 53.4 ps (32.4 ps) |
+| DRC | no marker in 322 of the 570 windows (eight draws) windows | no marker in three draws of 111 of the 551 windows each |
+| `make signoff` from a clean checkout | 2 h 45 min (one level) | 6 h 37 min with release 1.1 (run 21) |
 
-Closed in release 1.2: every check but the drop, with the frozen ports,
-pins, pin order, outline, clock tree and placement of release 1.1, and the
-saturation test, which drives over 65,536 illegal bundles of every
-wavefront through the bundle port and fails on the release 1.1 RTL
-(`make eco1-saturate-selftest`). Open: the static drop, which the ECO leaves
-as it was (`isu_slice_eco1:ir:*` in `signoff/pending`).
+The M7 straps stand in pairs every 6.08 um, except six pairs that would
+have fallen on an SRAM's keep-out beside rows and stand on those rows
+instead (commit a4778b9). In the first release 2.0 layout (run 24, commit
+812d27c) pair 21 lay on the keep-out of the z banks, the rows ending there
+were fed from one side over 5.5 um, and a 28 uW clock buffer at such a row
+end dropped 3.28% on VDD and 3.05% on VSS, while the rest of the die dropped
+at most 2.63%. That run was stopped after sign-off's DRC check
+([runs/r24_release_candidate.rst](runs/r24_release_candidate.rst)).
 
-## Release 1.1
+## Releases 1.1 and 1.2
 
-Release 1.1 is the hand-off of run 19, at commit 77ee813, whose `make
-signoff` and `make handoff` ran from a clean checkout with an empty `build/`.
-Its layout and views equal those of release 1.0 (run 17, commit ab85e00);
-what changed between them is the project's clock check and the records.
-The block is not signed off: the static drop is open at 6.06% (VSS) against 3%, as above. DRC,
-timing, the clock checks, LVS, the function checks and every own check are
-closed. The hand-off views
-(GDS, abstract LEF, netlist, the SDC of both modes, SPEF and Liberty for SS,
-TT and FF, and the pin list) are described in
-[doc/integration.rst](doc/integration.rst), with the check of each Liberty view
-against the routed block.
+Releases 1.1 (run 19) and 1.2 (the first ECO on release 1.1's routed
+database, run 20b) build from commit 01fb960, with `make final`, `make eco1`
+and `make signoff` there; main no longer holds the ECO stage.
+Both ended SIGNOFF OPEN with the static drop alone open: 6.06% on VSS
+(42.4 mV) and 5.96% on VDD against 3%, worst between the z and w bank
+columns. A `make signoff PNR_THREADS=10 SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record` of both from a clean checkout at 01fb960 exited 0 in
+6 h 37 min, with both verdicts and every figure as in runs 19 and 20b
+(run 21). `signoff/isu_slice_eco1.limits.toml` stays on main, since the
+locked limits hold it.
 
 ## Targets and results
 
-The table gives release 1.1 as run 20 measured it (every figure equal to run
-19's); the ECO's figures are under "Release 1.2".
-
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, both modes, OCV 5% | slack >= 0 | +39.2 ps functional (shift +67.7 ps) | sign-off, run 20 |
-| Hold at SS and FF | slack >= 0 | +36.5 ps at SS, +13.2 ps at FF, both modes | sign-off, run 20 |
-| Bundle-in to first operands-out | fixed, at most 9 cycles | 6 cycles in every run, spread 0 | sign-off bench |
-| Throughput | 30 operands per cycle | 30.00 | sign-off bench, workload run |
+| Setup at SS, both modes, OCV 5% | slack >= 0 | +47.1 ps functional (shift +187.9 ps) | sign-off, run 25 |
+| Hold at SS and FF | slack >= 0 | +38.1 ps at SS, +15.5 ps at FF, both modes | sign-off, run 25 |
+| Bundle-in to first operands-out | fixed, at most 9 cycles | 6 cycles in every run, spread 0 | sign-off bench, run 25 |
+| Throughput | 30 operands per cycle | 30.00 | sign-off bench, workload run, run 25 |
 | Registered result to operand register | one cycle | one cycle (PV two frames later) | `+test=forward` |
-| SLVT share of cells | at most 25% | 9.2% | `make check-vt`, run 20 |
-| Utilization after placement | 47% | 47.3% | run 20 placement report |
-| Aspect ratio, long edges west and east | about 1.6:1 | 1.60 (core 178.5 x 285.7 um) | floorplan report |
-| Die area (outline goal) | at most 53,700 um2 | 53,021 um2 | sign-off, run 20 |
-| Static IR drop per rail, fed on M7 at the die edge | at most 3% | VSS 6.06% (42.4 mV), VDD 5.96% (41.7 mV) at worst, 2.2% on average, at 77.1 mW (estimate: typical-only SRAM views) | sign-off, run 20 |
-| Strap share of M6 tracks | at most 25% | 20.5% | `make check-straps`, run 20 |
-| Strap share of M7 tracks | at most 25% | 24.6% | `make check-straps`, run 20 |
-| Shapes above M7 in the GDS | none | none | `make check-gds-layers`, run 20 |
-| Macro area | at least 12,640 um2 | 12,640 | sign-off placement |
-| Clock skew and insertion, clk | reported; own check: each register within 50 ps of the mean | sign-off 49.9 ps skew, port registers within 18.9 ps of their 277.2 ps mean at SS; own check: mean 298.8 ps, largest offset 32.4 ps, spread 53.4 ps at SS (29.2 and 44.0 ps at FF) | sign-off and `make check-clock`, run 20 |
-| Clock slew at registers | at most 60 ps at TT | 26.3 ps | sign-off, run 20 |
+| SLVT share of cells | at most 25% | 4.9% | `make check-vt`, run 25 |
+| Utilization after placement | 47% | 47.5% | run 25 placement report |
+| Aspect ratio, long edges west and east | about 1.6:1 | 1.60 (core 178.8 x 286.2 um) | floorplan report, run 25 |
+| Die area (outline goal) | at most 53,700 um2 | 53,198 um2 | sign-off, run 25 |
+| Static IR drop per rail, fed on M7 at the die edge | at most 3% | VDD 2.56% (17.9 mV), VSS 2.63% (18.4 mV) at 74.3 mW (estimate: typical-only SRAM views) | sign-off, run 25 |
+| Strap share of M6 tracks | at most 25% | 20.5% | `make check-straps`, run 25 |
+| Strap share of M7 tracks | at most 25% | 24.6% | `make check-straps`, run 25 |
+| Shapes above M7 in the GDS | none | none | `make check-gds-layers`, run 25 |
+| Macro area | at least 12,640 um2 | 12,640 | sign-off placement, run 25 |
+| Clock skew and insertion, clk | reported; own check: each register within 50 ps of the mean | sign-off 36.5 ps skew, mean arrival 293.8 ps at SS, port registers within 15.1 ps of it; own check: mean 320.0 ps, largest offset 21.8 ps, spread 40.8 ps at SS (13.3 and 26.3 ps at FF) | sign-off and `make check-clock`, run 25 |
+| Clock slew at registers | at most 60 ps at TT | 25.4 ps | sign-off, run 25 |
 
 ## RTL freeze
 
-The RTL was frozen at commit aa6e64a. One change followed, with its reason
-from the sign-off power report of run 10: each SRAM wrapper clocks its macro
-through a clock gate on its chip enable (commit 164e9b7), because the macro's
-view charged 2.7 mW on every SRAM's clock pin while the banks were enabled in
-47% of the cycles. The floorplan uses a die of 182.844 x 289.980 um
-(53,021 um2, against the outline goal of at most 53,700 um2) with a core of
-178.524 x 285.660 um, sized for 47% utilization after placement.
+The RTL was frozen at commit aa6e64a. Three changes followed, each with its
+reason from a report or a test: each SRAM wrapper clocks its macro through a
+clock gate on its chip enable (commit 164e9b7), because the macro's view
+charged 2.7 mW on every SRAM's clock pin while the banks were enabled in 47%
+of the cycles (sign-off power report of run 10); the illegal-bundle counters
+saturate (release 1.2, then commit 18dca18); and the operand and result
+registers have a clock gate for each lane (commit 18dca18, from the clock
+gate report of run 23).
 
 ## Using the repository
 
@@ -177,37 +186,35 @@ platform under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutants checks of release 1.1 and of the ECO (release 1.2); the ECO's bench runs and the saturation test, and that test's failure on the release 1.1 RTL; the crossing testbench and its failing 3 ns case; synthesis and the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check with the east pin order; the failing cases of the floorplan, strap, layer and technology checks. About 9 minutes. |
-| `make sim` | The twelve testbench runs in the simulator |
+| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench (the saturation run included), coverage and mutants checks; the crossing testbench and its failing 3 ns case; the collector capture check on every bench run and its failure on two patched copies of the RTL; synthesis and the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check; the failing cases of the floorplan, strap, layer and technology checks. About 13 minutes (commit a4778b9, beside other runs). |
+| `make sim` | The testbench runs in the simulator |
 | `make crossing-sim`, `make crossing-selftest` | The AHB slave alone against resets, with synchronizers that pass a change one edge late at random; the self-test must fail with 3 ns resets |
+| `make collector-check`, `make collector-check-selftest` | Every bench run with a check bound into the slice that fails when a collector captures in a cycle in which its bank was not read for it; the same on two patched copies of the RTL, which must fail |
 | `make tech` | The seven-layer set-up in `build/tech/`, built from the installed kit and checked |
 | `make final` | Every stage from synthesis to the routed, filled and streamed GDS |
-| `make eco1` | The ECO of release 1.2 on the routed database of `make final`, to its GDS |
-| `make eco1-sim`, `make eco1-saturate-selftest` | The thirteen bench runs on the ECO's patched RTL; the saturation run on the release 1.1 RTL, which must fail |
-| `make handoff` | GDS, abstract LEF, netlist, the SDC of both modes, the pin list, and SPEF and Liberty for SS, TT and FF, of both releases, and the compare of the ECO's pins with release 1.1's |
-| `make signoff` | `make final`, `make eco1`, the feed points from the grid (`make sources`), the sign-off runs of both releases, one after the other, and the project's own target checks on both |
+| `make handoff` | GDS, abstract LEF, netlist, the SDC of both modes, the pin list, and SPEF and Liberty for SS, TT and FF |
+| `make signoff` | `make final`, the feed points from the grid (`make sources`), the sign-off run and the project's own target checks |
 | `make check-own-selftest`, `make check-selftest`, `make check-scan-selftest` | Each own check on a bad input, which it must fail |
-| `make check-abstract`, `make check-abstract-eco1`, `make check-abstract-selftest` | After `make handoff`, the port slacks of each corner's Liberty view against the routed block, of either release; the self-test times the SS view at FF, which must fail |
+| `make check-abstract`, `make check-abstract-selftest` | After `make handoff`, the port slacks of each corner's Liberty view against the routed block; the self-test times the SS view at FF, which must fail |
 | `make readme-picture` | The picture above, from the final DEF |
 
 Stages are redone when the content of their inputs changes, and the router's
 thread count is one of those inputs, so give every make call the same
 `PNR_THREADS`. From a clean checkout, `make signoff PNR_THREADS=10
-SIGNOFF_CORES=12` takes about 3 h 30 min on 15 cores: about 15 minutes to
-the two GDS files, and the rest in the two sign-off runs, one after the
-other (1 h 55 min for release 1.1 in run 19, 1 h 38 min for the ECO in run 20b).
-Side by side they need more than 47 GB of memory.
+SIGNOFF_CORES=12` took 2 h 45 min on 15 cores in run 25 (peak memory 18.4
+GB): about 10 minutes to the GDS, and the rest in the sign-off run and the
+own checks. Start it in the background; run one at a time.
 
 ## Where things are
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | The RTL and bench changes of release 1.2, as patches on a copy of the sources |
-| `tb/` | Reference model, testbench, behavioural SRAM and clock-gate models, the four-state check |
+| `tb/` | Reference model, testbench, collector capture check, behavioural SRAM and clock-gate models, the four-state check |
+| `tests/` | The patches on which the collector capture check must fail |
 | `constraints/` | Functional and scan-shift constraints |
 | `tech/` | The script that builds the seven-layer set-up from the installed kit |
-| `flow/` | Floorplan, grid, scan, placement, clock tree, routing, repair, finishing and hand-off stages |
+| `flow/` | Floorplan, pins, grid, scan, placement, clock tree, routing, repair, finishing and hand-off stages |
 | `scripts/` | The project's own target checks |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `doc/` | Specification, interface, design review and integration notes |
