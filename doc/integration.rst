@@ -46,8 +46,9 @@ each ALU slot straight across. Lane 0 takes the north half of the edge
 (operands from y = 151.1 to 286.1 um) and lane 1 the south half (11.9 to
 144.2 um). Within each lane the slots run from x to t, north to south, and
 each slot has its opcode, its three operands and its result, in that order.
-Within a field the bits ascend from north to south. The four control outputs
-serve both lanes and sit between the two halves. M4 and M6 pins alternate
+Within a field the bits ascend from north to south. The outputs that serve
+both lanes (``alu_valid``, ``alu_wave``, ``alu_quarter`` and ``alu_illegal``)
+sit between the two halves. M4 and M6 pins alternate
 in this order, and no two east pins share a y coordinate.
 
 .. list-table:: East pin order, north to south
@@ -264,7 +265,8 @@ Resets
 
 Each reset acts on its own domain alone, and each must be held asserted for
 at least 20 ns. ``rst_n`` may be asserted and released asynchronously, since
-it is released through a synchronizer inside the block. ``hresetn`` must be
+both edges pass through a synchronizer inside the block, and ``clk`` must run
+while it is low. ``hresetn`` must be
 released synchronously to ``hclk``, as AMBA requires, because the block uses
 it directly. What each reset does at the ports is given in the interface
 specification, section "Resets".

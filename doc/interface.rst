@@ -101,8 +101,9 @@ Ports
      - 17
      - test
 
-``clk`` and ``hclk`` are asynchronous to each other. ``rst_n`` is asserted
-asynchronously and released through a two-stage synchronizer inside the slice.
+``clk`` and ``hclk`` are asynchronous to each other. ``rst_n`` may fall and
+rise asynchronously. A two-stage synchronizer inside the slice passes both
+edges to the core, so ``clk`` must run while ``rst_n`` is low.
 ``hresetn`` must be released synchronously to ``hclk`` and is used directly.
 With ``test_mode`` at 1, ``rst_n`` acts on the core directly, without the
 synchronizer, so that a tester controls the reset: the core is in reset
@@ -110,7 +111,7 @@ exactly while ``rst_n`` is low.
 Each reset must be held asserted for at least 20 ns, in test mode too. The
 other side of the register crossing sees a reset through a two-flop
 synchronizer and clears its end of the handshake one edge later, which takes
-at most four ``hclk`` cycles (10 ns) after ``rst_n`` falls. A shorter reset could be released before the
+at most three ``clk`` and four ``hclk`` cycles (13 ns) after ``rst_n`` falls. A shorter reset could be released before the
 fabric side has cleared its request, and the core would then repeat the last
 access. Hold ``scan_en`` and ``test_mode`` at 0 in functional operation.
 
@@ -321,7 +322,8 @@ cycles, for every bundle.
      - opcode of slot j = 5 lane + slot (both lanes carry the same opcodes)
 
 While ``alu_valid`` is 0, ``alu_illegal`` is 0 and the other east outputs keep
-their last values. The operands of an illegal bundle are not specified.
+their last values, except at the reset edge of a core reset (see "Resets"),
+where they can take a quarter of a dropped bundle. The operands of an illegal bundle are not specified.
 
 In a monitor that samples the ports just before each rising edge, a handshake
 seen at edge n is followed by ``alu_valid`` seen at edges n+7 to n+10.
@@ -371,7 +373,7 @@ accepting edge, and only if all of these held at the edge before (position 3):
 * ``bundle_valid`` was 1;
 * the bundle accepted at the previous accepting edge, if any, was of another
   wavefront (so a wavefront's bundles are at least two frames apart);
-* no fetch beat of ``bundle_wave`` was in the fetch queue;
+* no fetch beat of ``bundle_wave`` was in the fetch queue or taken at that edge;
 * intake was not held off (see "Fetch return");
 * the core was out of reset.
 
@@ -395,7 +397,7 @@ A bundle is illegal if its non-empty slots
 
 An illegal bundle is accepted and issued in its frame with ``alu_illegal`` set,
 writes nothing, changes neither PV nor PS, and adds 1 to ``ILLEGAL_w`` of its
-wavefront. ``ILLEGAL_w`` stops at 0xFFFF and holds there until software
+wavefront at its E2. ``ILLEGAL_w`` stops at 0xFFFF and holds there until software
 clears it, so a read never returns less than an earlier read since the last
 clear (from release 1.2; in release 1.1 the counter wraps from 0xFFFF to 0).
 
@@ -429,14 +431,16 @@ arrival edge, the oldest beat is written to both of its banks if no legal
 bundle writes either of those banks at that edge. Intake is held off for a
 frame (no bundle is accepted at the next accepting edge) when, at position 3,
 the queue is full or the oldest beat was already in the queue at the last
-position-1 edge. A held-off frame leaves every write slot four frames later
+position-1 edge (a beat taken at that edge does not count). A held-off frame leaves every write slot four frames later
 idle, so each beat is written within six frames of reaching the head of the
 queue.
 
-A bundle whose wavefront has beats in the queue is not accepted until they are
-written, so a bundle accepted two or more cycles after a beat's handshake sees
-its data. Whether a bundle accepted one cycle after the handshake sees it is
-not specified.
+A bundle whose wavefront has beats in the queue, or one taken at its
+position-3 edge, is not accepted until they are written. A bundle accepted
+after a beat's handshake therefore sees the beat's data, and its own writes
+stand over the beat's. For a beat taken at the accepting edge itself, whether
+the bundle sees it and which of the two writes stands are not specified.
+``fetch_valid`` may fall, and the payload change, before the handshake.
 
 Constant fill
 -------------
@@ -446,7 +450,8 @@ A fill writes constant line ``const_addr``: components x to w are
 ``const_valid`` and ``const_ready`` are both 1 into a one-line buffer, and
 written at the next position-1 edge. ``const_ready`` is a register, 1 while the
 buffer is empty after the current edge and the core is out of reset, so one
-line can be filled in every frame.
+line can be filled in every frame. ``const_valid`` may fall, and the payload
+change, before the handshake.
 
 Where requests meet
 -------------------
@@ -468,7 +473,8 @@ Where requests meet
      - a read sees a fill written at an earlier edge
    * - A debug read and a write of the same word
      - the debug read sees writes at edges before its read slot
-   * - A bundle of a wavefront that has beats queued
+   * - A bundle of a wavefront that has beats queued, or one taken at its
+       position-3 edge
      - held until the beats are written (see "Fetch return")
    * - Two slots writing one component, or a read-cycle conflict
      - the bundle is illegal
@@ -491,16 +497,18 @@ zero-wait OKAY. Only word transfers are supported: ``hsize`` and
 ports.
 
 Every register lives in the core domain, so each transfer crosses to ``clk``
-and back. The slave holds ``hreadyout`` low until the core has answered, which
-takes at most 10 ``hclk`` cycles while both domains are out of reset. Write
-data are sampled in the first cycle of the data phase. A transfer ends with an
+and back. The slave holds ``hreadyout`` low until the core has answered.
+``hreadyout`` is low for at most 10 ``hclk`` cycles of a transfer while both
+domains are out of reset. Write data are sampled in the first cycle of the
+data phase. A transfer ends with an
 ERROR response (two cycles, as AHB-Lite requires) if the core is in reset at
 its address phase, or if the core reset arrives before the core has answered
 it. A transfer that the core answered just before the reset can still end
 with OKAY, and a read then returns the value from before the reset. A write
 that ends with ERROR may have taken effect before the reset, which then
 clears it. Addresses that the map does not name read as zero and ignore
-writes.
+writes. Bits that the map does not name read as 0, and writes to
+``DBG_STATUS`` and ``DBG_DATA_i`` are ignored.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -550,10 +558,11 @@ components x to w of quarter pair 0, banks 4 to 7 the same for quarter pair 1,
 bank 8 the x and y half of the constant buffer and bank 9 its z and w half.
 Banks 10 to 15 read as zero. The write sets ``pending`` and clears ``done``.
 The read takes the first read slot (an edge at position 2, 3 or 0) of its bank
-that no bundle uses, so it never holds off intake, and under a stream that
+that no bundle uses (a slot that an illegal bundle names counts as used), so it
+never holds off intake, and under a stream that
 fills every read slot of that bank it waits. When the word is captured,
-``DBG_DATA_0`` to ``DBG_DATA_3`` take it (a constant bank gives components x
-and y, or z and w, in bits [63:0] and zeros above), ``pending`` clears and
+``DBG_DATA_0`` to ``DBG_DATA_3`` take it (a constant bank gives x or z in bits
+[31:0], y or w in bits [63:32], and zeros above), ``pending`` clears and
 ``done`` sets. Software polls ``DBG_STATUS`` and then reads the data.
 
 A core reset drops a pending debug read. ``DBG_STATUS`` then reads 0, with
@@ -573,13 +582,20 @@ Each reset acts on its own domain alone.
      - Effect
    * - ``rst_n`` (core)
      - ``bundle_ready``, ``const_ready`` and ``fetch_ready`` fall as soon as
-       ``rst_n`` falls and stay low until the core is out of reset; bundles in
-       flight are dropped (no further issue or write); the fetch queue, the
-       fill buffer, PV and PS, the pending debug read and ``DBG_*`` are
-       cleared; ``BASE_w`` return to 32w and ``ILLEGAL_w`` to 0; ``alu_valid``
-       and ``alu_illegal`` are 0 from the first edge after ``rst_n`` falls; bank and constant contents are kept, except
-       that a write due at the first edge after ``rst_n`` falls may or may not
-       land. An AHB transfer that waits or starts meanwhile ends with ERROR.
+       ``rst_n`` falls and stay low until the core is out of reset. The core
+       takes the reset at the third ``clk`` edge at which ``rst_n`` is low
+       (the reset edge), and an edge within a setup time of the fall may or
+       may not count. At the two edges before the reset edge the core runs
+       on: quarters issue, writes land, and a bundle, fetch beat or constant
+       line that is presented is taken where its ready would be 1 with
+       ``rst_n`` high. At the reset edge the bundles in flight are dropped
+       (no further issue or write), and the fetch queue, the fill buffer, PV
+       and PS, the pending debug read and ``DBG_*`` are cleared. ``BASE_w``
+       return to 32w and ``ILLEGAL_w`` to 0. ``alu_valid`` and
+       ``alu_illegal`` are 0 from the reset edge. Bank and constant contents
+       are kept, except that a write due at the reset edge or at one of the
+       two edges before it lands, whole. An AHB transfer that waits or starts
+       while the core is in reset ends with ERROR.
    * - ``hresetn`` (fabric)
      - the slave returns to idle with ``hreadyout`` 1 and ``hresp`` OKAY; a
        transfer in progress is dropped (a write that has reached the core may
@@ -587,11 +603,13 @@ Each reset acts on its own domain alone.
        unaffected.
 
 After ``rst_n`` rises the core leaves reset two edges later and its frame
-starts. The first bundle can be accepted at the fourth edge after that or
-later; a bundle presented from the first cycle is accepted at the first
-accepting edge. An AHB transfer in the first ``hclk`` cycle after ``rst_n``
-rises still ends with ERROR, and transfers complete normally from 6 ``hclk``
-cycles after it. After ``hresetn`` rises, a transfer in the first ``hclk``
+starts. ``const_ready`` and ``fetch_ready`` rise at the edge at which the core
+leaves reset. The first bundle can be accepted at the fourth edge after that
+or later. A bundle presented from the first cycle is accepted at the first
+accepting edge, unless a condition of the acceptance list holds it. A transfer
+whose address phase is sampled at the first ``hclk`` edge after ``rst_n``
+rises still ends with ERROR, and one sampled at the sixth edge or later
+completes normally. After ``hresetn`` rises, a transfer in the first ``hclk``
 cycle completes normally.
 
 Crossings

@@ -370,9 +370,14 @@ Resets
 
 Each clock domain has its own reset, and each reset acts on its own domain
 alone. Registers use a synchronous reset, because ASAP7 has no scan flop with
-an asynchronous reset. ``rst_n`` is asserted asynchronously and released
-through the two-stage reset synchronizer ``isu_reset_sync``, which is the only
-logic with an asynchronous reset. ``hresetn`` is released synchronously to
+an asynchronous reset. ``rst_n`` passes through the two-stage reset
+synchronizer ``isu_reset_sync`` for both its assertion and its release, so the
+reset reaches every core register as a signal timed on ``clk``, and all of them
+take it at the same edge. If the assertion passed at once instead, a bank
+write could take its enable and its data from registers that had taken the
+reset one edge apart. The west ``*_ready`` outputs are gated by ``rst_n``
+itself as well, so they fall as soon as ``rst_n`` falls, while the core runs
+on to its reset edge. ``hresetn`` is released synchronously to
 ``hclk``, as AMBA requires. It is used directly and timed as an AHB input.
 An AHB transfer in the first cycle after ``hresetn`` rises is therefore
 taken. While the core is in reset its ports accept nothing, and the
@@ -394,9 +399,11 @@ therefore neither start a phantom transfer nor complete a stale one. An AHB
 access that needs the core while the core is in reset, or that is waiting when
 the core reset arrives, ends with an ERROR response.
 
-Every crossing path, and the path from ``rst_n`` to the reset synchronizer,
-is bounded by a maximum delay of one core period (1,000 ps) with the clock
-latency ignored, and has no hold check. Each such constraint carries its
+Every crossing path, and every path from ``rst_n`` in functional mode (to the
+reset synchronizer and to the ready outputs), is bounded by a maximum delay of
+one core period (1,000 ps) with the clock latency ignored, and has no hold
+check. ``hresetn`` is bounded into ``clk`` by 2,000 ps in both modes, and
+``rst_n`` into ``hclk`` by 2,000 ps in shift mode. Each such constraint carries its
 reason in the constraint file.
 
 Scan and clock gating
@@ -830,7 +837,9 @@ Targets
    * - Scan shift through every chain
      - passes
      - project script
-   * - Control outputs after reset in a four-state simulation
+   * - Control outputs (``bundle_ready``, ``const_ready``, ``fetch_ready``,
+       ``alu_valid``, ``alu_illegal``, ``hreadyout`` and ``hresp``) after reset
+       in a four-state simulation
      - never unknown
      - project script
 
@@ -861,8 +870,10 @@ run is selected by a plusarg.
    * - ``+test=forward``
      - PV and PS chains with gaps, hold-offs and replacement of a store entry
    * - ``+test=fetch``
-     - Fetch pressure, the hold-off and a dependent bundle, and a base change
-       after a queued beat is written
+     - Fetch pressure, the hold-off and a dependent bundle, a base change
+       after a queued beat is written, and a bundle offered one cycle after a
+       beat of its wavefront whose write is blocked for four frames, which
+       must be held and whose own result must stand
    * - ``+test=illegal``
      - Every illegal kind, the counters, and three constant lines used
        legally
@@ -903,6 +914,16 @@ in which its bank was not read for the bundle that it holds. It stays out of
 sign-off's testbench, because it watches signals inside the design. It must
 fail on two patched copies of the RTL whose collectors capture once too often
 (``make collector-check-selftest``).
+
+A reset spread check (``make reset-check``) has a top of its own, because it
+reaches inside the design. It lets bank control and issue see the core reset
+half a period later than the rest of the core, as the far end of the reset
+net can, and lets ``rst_n`` fall before each edge around the write of a
+bundle whose results come from both the result register and the store. Each
+word that the bundle writes must then hold its old value or the whole result,
+and ``alu_valid`` must fall at the reset edge. It must fail on a patched copy
+of the RTL whose synchronizer passes the assertion at once
+(``make reset-check-selftest``).
 
 A second testbench runs the AHB slave alone against resets of either clock
 domain at random times (``make crossing-sim``). In it each synchronizer is

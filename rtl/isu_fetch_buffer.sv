@@ -3,6 +3,7 @@
 module isu_fetch_buffer (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         ports_open,
   input  logic         scan_en,
   input  logic [1:0]   phase,
 
@@ -64,7 +65,8 @@ module isu_fetch_buffer (
   logic         fill_room;
   logic         fill_stays;
 
-  assign push = fetch_valid & fetch_ready;
+  // Take beats on the registered room, which the synchronized reset clears, and never on rst_n itself
+  assign push = fetch_valid & fetch_room & core_rst_n;
 
   // Write the beat at the tail
   for (genvar e = 0; e < 4; e++) begin : g_entry
@@ -139,7 +141,7 @@ module isu_fetch_buffer (
     end
   end
 
-  assign fetch_ready = fetch_room & core_rst_n;
+  assign fetch_ready = fetch_room & ports_open;
 
   // Present the head as it stands after a position-0 edge, where nothing retires
   assign next_valid = entry_valid[head] | push;
@@ -160,6 +162,7 @@ module isu_fetch_buffer (
   // Hold off intake while the queue is full or its head has missed a write slot
   assign hold_off = (&entry_valid) | (entry_valid[head] & entry_aged[head]);
 
+  // Count a beat taken at this edge as queued, since a bundle offered here is accepted at the next one
   always_comb begin
     waves_queued = '0;
     for (int e = 0; e < 4; e++) begin
@@ -167,10 +170,13 @@ module isu_fetch_buffer (
         waves_queued[entry_wave[e]] = 1'b1;
       end
     end
+    if (push) begin
+      waves_queued[fetch_wave] = 1'b1;
+    end
   end
 
   // Fill buffer, written at the next position-1 edge after its arrival
-  assign fill_push = const_valid & const_ready;
+  assign fill_push = const_valid & fill_room & core_rst_n;
 
   isu_clock_gate u_fill_gate (
     .clk       (clk),
@@ -196,6 +202,6 @@ module isu_fetch_buffer (
 
   assign fill_stays = (fill_valid_q & ~fill_written) | fill_push;
   assign fill_next_valid = fill_stays;
-  assign const_ready = fill_room & core_rst_n;
+  assign const_ready = fill_room & ports_open;
 
 endmodule

@@ -3,6 +3,7 @@
 module isu_intake (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         ports_open,
   input  logic         scan_en,
 
   // Sequencer
@@ -149,7 +150,8 @@ module isu_intake (
     end
   end
 
-  assign bundle_ready = ready_q & core_rst_n;
+  // The core takes a bundle on ready_q alone and drops it at the reset edge, while the sequencer sees the port close at once
+  assign bundle_ready = ready_q & ports_open;
 
   // Intake register
   isu_clock_gate u_intake_gate (

@@ -4,24 +4,24 @@ module isu_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic ports_open
 );
 
   logic first_stage;
   logic second_stage;
 
-  // Assert at once, release on the second edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
-    end
+  // Assert and release on clk edges, so that every core register takes the reset at the same edge.
+  // An asynchronous clear here would let the assertion reach the core registers at different edges.
+  always_ff @(posedge clk) begin
+    first_stage <= rst_n;
+    second_stage <= first_stage;
   end
 
   // Pass the raw pin in test mode so that scan controls the reset
   assign rst_n_sync = test_mode ? rst_n : second_stage;
+
+  // Close the west ports as soon as rst_n falls, ahead of the core reset
+  assign ports_open = rst_n_sync & rst_n;
 
 endmodule

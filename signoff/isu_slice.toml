@@ -72,9 +72,9 @@ output_ns = [0.0, 0.400]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+to = ["u_core_reset.first_stage"]
 modes = ["func"]
-reason = "the core reset synchronizer asserts with rst_n and releases on a clk edge"
+reason = "the core reset synchronizer takes both edges of rst_n on clk edges, so every core register takes the assertion and the release at the same edge; rst_n also gates the west ready outputs, which no register samples inside the block"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,12 +82,6 @@ from = ["rst_n", "u_core_reset.second_stage"]
 to = ["u_ahb.u_core_running_sync.first_stage"]
 modes = ["func"]
 reason = "the fabric side's view of the core reset, taken from the core reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the synchronized core reset asserts with rst_n and every core register takes it as a synchronous reset; a register that samples the assertion late is reset one edge later, well inside the 20 ns that rst_n is held, and the release is synchronous"
 
 [[crossing]]
 scheme = "synchroniser"
