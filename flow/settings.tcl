@@ -65,7 +65,10 @@ set MAX_ROUTING_LAYER M7
 # reports/2_floorplan_plan.rpt.
 set CORE_UTILIZATION 47
 set CORE_ASPECT_RATIO 1.6
-setting CORE_CELL_AREA 0
+# Hold the outline that chip integration has placed (core 178.794 x 286.200 um).
+# The netlist's own area, scaled as below, is 11,431 um2, just over the size
+# that gives this core, and would add one row.
+setting CORE_CELL_AREA 11408
 # Scale the synthesized cell area to what placement holds, so that the core
 # meets its utilization after placement: scan flops, taps, port buffers and
 # repair took the netlist's 7,211 um2 to 11,316 um2 in run 6's placement.
