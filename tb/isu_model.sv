@@ -33,7 +33,7 @@ package isu_model_pkg;
   localparam int ILLEGAL_WRITES    = 4;
   localparam int ILLEGAL_SWIZZLE   = 8;
 
-  // Operand check that accepts either of two values
+  // Outcome that the interface leaves open
   localparam byte EITHER = 2;
 
   // ILLEGAL_w holds at its top value
@@ -150,6 +150,38 @@ package isu_model_pkg;
     return opcodes;
   endfunction
 
+  // ALU stand-in of the testbenches
+  function automatic logic [319:0] alu_result(logic [959:0] operand, logic [79:0] opcode);
+    logic [319:0] result;
+    for (int j = 0; j < 10; j++) begin
+      logic [31:0] a;
+      logic [31:0] b;
+      logic [31:0] c;
+      logic [31:0] op;
+      a = operand[32*(3*j) +: 32];
+      b = operand[32*(3*j + 1) +: 32];
+      c = operand[32*(3*j + 2) +: 32];
+      op = {24'd0, opcode[8*j +: 8]};
+      result[32*j +: 32] = (a ^ {b[24:0], b[31:25]}) + (c * 32'h9E37_79B1) + (op * 32'h0100_0193);
+    end
+    return result;
+  endfunction
+
+  // Bank word that a slot with literal sources alone writes, the same for every quarter
+  function automatic logic [127:0] literal_result(logic [447:0] bundle, int slot);
+    operation_t op;
+    logic [959:0] operand;
+    logic [319:0] result;
+    op = slot_operation(bundle, slot);
+    operand = '0;
+    for (int l = 0; l < 2; l++)
+      for (int k = 0; k < 3; k++)
+        operand[32*(15*l + 3*slot + k) +: 32] = modify(bundle_literal(bundle, int'(op.source[k].component)),
+                                                       op.source[k]);
+    result = alu_result(operand, bundle_opcodes(bundle));
+    return {2{result[32*(5 + slot) +: 32], result[32*slot +: 32]}};
+  endfunction
+
   // Accepted bundle and its values along the pipeline
   class bundle_record;
     longint id;
@@ -161,8 +193,7 @@ package isu_model_pkg;
     longint previous_legal;
     longint previous_accept;
     logic [31:0] value [15][4][2];
-    logic [31:0] alternate [15][4][2];
-    byte mode [15][4][2];
+    bit known [15][4][2];
     logic [319:0] result [4];
     bit result_known [4];
   endclass
@@ -177,14 +208,6 @@ package isu_model_pkg;
   } beat_t;
 
   typedef struct {
-    int           bank;
-    int           word;
-    logic [127:0] value;
-    bit           known;
-    longint       reader;
-  } fuzzy_t;
-
-  typedef struct {
     longint cycle;
     int     wave;
     bit     legal;
@@ -196,10 +219,10 @@ package isu_model_pkg;
     longint cycle = 0;
     bit sync_first = 0;
     bit sync_second = 0;
+    bit in_reset = 1;
     int frame = 0;
     bit checking = 0;
     int reset_edges = 0;
-    bit previous_rst_n = 0;
     longint core_start = -1;
 
     // Storage
@@ -215,7 +238,6 @@ package isu_model_pkg;
     logic [127:0] fill_data;
     longint fill_edge;
     beat_t queue [$];
-    fuzzy_t fuzzy [$];
 
     // Bundles and previous results
     bundle_record flight [$];
@@ -233,20 +255,19 @@ package isu_model_pkg;
     logic [319:0] store_data [2][4];
     bit store_known [2][4];
 
-    // Expected outputs after the last edge
-    bit expect_bundle_ready = 0;
-    bit expect_fetch_ready = 0;
-    bit expect_const_ready = 0;
+    // Ready registers of the core, which the ports show only while rst_n is high and the core runs
+    bit bundle_ready_q = 0;
+    bit fetch_room = 1;
+    bit fill_room = 1;
+
+    // Expected east outputs after the last edge
     bit expect_valid = 0;
-    bit expect_valid_loose = 0;
     bit expect_illegal = 0;
     logic [2:0] expect_wave;
     logic [1:0] expect_quarter;
     logic [79:0] expect_opcode;
     logic [959:0] expect_operand;
-    logic [959:0] expect_alternate;
     bit [29:0] expect_exact;
-    bit [29:0] expect_either;
     bit hold_loose = 1;
     bundle_record expect_record;
 
@@ -349,6 +370,11 @@ package isu_model_pkg;
       return sync_second;
     endfunction
 
+    // From the reset edge until the core leaves reset
+    function bit core_in_reset();
+      return in_reset;
+    endfunction
+
     function int flight_count(int wave);
       int count = 0;
       foreach (flight[i]) if (wave < 0 || flight[i].wave == wave) count++;
@@ -426,11 +452,9 @@ package isu_model_pkg;
           for (int q = 0; q < 4; q++)
             for (int l = 0; l < 2; l++) begin
               logic [31:0] value;
-              logic [31:0] alternate;
-              byte mode;
+              bit known;
               value = 32'd0;
-              alternate = 32'd0;
-              mode = 1;
+              known = 1;
               if (op.opcode == 8'd0) value = 32'd0;
               else begin
                 case (int'(src.kind))
@@ -440,18 +464,11 @@ package isu_model_pkg;
                     bank_index = 4*(q/2) + int'(src.component);
                     word = (int'(record.base) + int'(src.index[4:0])) % 256;
                     value = bank[bank_index][word][64*(q%2) + 32*l +: 32];
-                    if (!bank_known[bank_index][word]) mode = 0;
-                    foreach (fuzzy[i])
-                      if (fuzzy[i].reader == record.accept && fuzzy[i].bank == bank_index
-                          && fuzzy[i].word == word) begin
-                        alternate = fuzzy[i].value[64*(q%2) + 32*l +: 32];
-                        if (!fuzzy[i].known) mode = 0;
-                        else if (mode == 1) mode = EITHER;
-                      end
+                    known = bank_known[bank_index][word];
                   end
                   KIND_CONSTANT: begin
                     value = line[src.index][32*src.component +: 32];
-                    if (!line_known[src.index]) mode = 0;
+                    known = line_known[src.index];
                   end
                   KIND_LITERAL: value = bundle_literal(record.data, int'(src.component));
                   KIND_PV, KIND_PS: value = 32'd0;
@@ -459,11 +476,9 @@ package isu_model_pkg;
                   default: value = 32'd0;
                 endcase
                 value = modify(value, src);
-                alternate = modify(alternate, src);
               end
               record.value[index][q][l] = value;
-              record.alternate[index][q][l] = alternate;
-              record.mode[index][q][l] = mode;
+              record.known[index][q][l] = known;
             end
         end
       end
@@ -500,7 +515,6 @@ package isu_model_pkg;
       expect_quarter = 2'(q);
       expect_opcode = bundle_opcodes(record.data);
       expect_exact = '0;
-      expect_either = '0;
 
       // Skip the operands of an illegal bundle, which are not specified
       if (!record.legal) return;
@@ -514,23 +528,21 @@ package isu_model_pkg;
             int index;
             int operand;
             logic [31:0] value;
-            byte mode;
+            bit known;
             src = op.source[k];
             index = 3*s + k;
             operand = 15*l + index;
             value = record.value[index][q][l];
-            mode = record.mode[index][q][l];
+            known = record.known[index][q][l];
             if (record.legal && op.opcode != 8'd0
                 && (src.kind == 3'(KIND_PV) || src.kind == 3'(KIND_PS))) begin
               int slot;
               slot = (src.kind == 3'(KIND_PV)) ? int'(src.component) : 4;
               value = modify(previous[32*(5*l + slot) +: 32], src);
-              mode = previous_known ? 1 : 0;
+              known = previous_known;
             end
             expect_operand[32*operand +: 32] = value;
-            expect_alternate[32*operand +: 32] = record.alternate[index][q][l];
-            expect_exact[operand] = (mode == 1);
-            expect_either[operand] = (mode == EITHER);
+            expect_exact[operand] = known;
           end
         end
     endfunction
@@ -571,38 +583,42 @@ package isu_model_pkg;
       return components;
     endfunction
 
-    // Writes due at the first edge after rst_n falls may or may not land
-    function void spoil_due_writes();
-      if (frame != 0) return;
+    // Bundle, fetch and fill writes of a position-1 edge
+    function void position_one_writes();
+      bit [3:0] busy;
+      busy = 4'b0;
       foreach (flight[i])
-        if (flight[i].legal && flight[i].accept + 17 == cycle) begin
-          for (int s = 0; s < 5; s++) begin
-            operation_t op;
-            int word;
-            op = slot_operation(flight[i].data, s);
-            word = (int'(flight[i].base) + int'(op.dest_register)) % 256;
-            if (op.opcode != 8'd0 && op.write)
-              for (int pair = 0; pair < 2; pair++)
-                note_bank_write(4*pair + int'(op.dest_component), word,
-                                bank[4*pair + int'(op.dest_component)][word], 0);
-          end
+        if (flight[i].accept + 17 == cycle) begin
+          busy |= written_components(flight[i]);
+          if (flight[i].legal)
+            for (int s = 0; s < 5; s++) begin
+              operation_t op;
+              op = slot_operation(flight[i].data, s);
+              if (op.opcode != 8'd0 && op.write) write_slot(flight[i], s);
+            end
         end
-      if (queue.size() > 0) begin
+      if (queue.size() > 0 && queue[0].arrival < cycle
+          && busy[2*queue[0].half] == 1'b0 && busy[2*queue[0].half + 1] == 1'b0) begin
         int word;
         word = (int'(base[queue[0].wave]) + int'(queue[0].register)) % 256;
         for (int c = 0; c < 2; c++) begin
           int bank_index;
           bank_index = 4*int'(queue[0].qpair) + 2*int'(queue[0].half) + c;
-          note_bank_write(bank_index, word, bank[bank_index][word], 0);
+          note_bank_write(bank_index, word, queue[0].data[128*c +: 128], !$isunknown(queue[0].data[128*c +: 128]));
         end
+        beats_written++;
+        void'(queue.pop_front());
       end
-      if (fill_full) note_line_write(int'(fill_addr), line[fill_addr], 0);
+      if (fill_full && fill_edge < cycle) begin
+        note_line_write(int'(fill_addr), fill_data, !$isunknown(fill_data));
+        fill_full = 0;
+        fills_written++;
+      end
     endfunction
 
     function void core_reset();
       flight.delete();
       queue.delete();
-      fuzzy.delete();
       fill_full = 0;
       for (int w = 0; w < 8; w++) begin
         base[w] = 8'(32 * w);
@@ -613,56 +629,54 @@ package isu_model_pkg;
       result_holder = -1;
       last_accept_edge = -100;
       last_accept_wave = -1;
+      bundle_ready_q = 0;
+      fetch_room = 1;
+      fill_room = 1;
       frame = 0;
     endfunction
 
-    // One rising edge of clk, with the values sampled just before it
+    // One rising edge of clk, with the values sampled just before it.
+    // The core sees rst_n through two flops, so it runs on at the first two edges that sample rst_n low and
+    // takes the reset at the third.
     function void step(observed_t o);
-      int position_now;
-      bit [3:0] busy;
-      bit ready_next;
-
+      bit core_rst_n;
       cycle++;
+      core_rst_n = sync_second;
+      sync_second = sync_first;
+      sync_first = (o.rst_n === 1'b1);
+      if (core_rst_n) run(o);
+      else reset_edge();
+    endfunction
 
-      // Reset asserted
-      if (o.rst_n !== 1'b1) begin
-        bit first;
-        first = previous_rst_n;
-        previous_rst_n = 0;
-        if (first) spoil_due_writes();
-        core_reset();
-        sync_first = 0;
-        sync_second = 0;
-        reset_edges++;
-        // Give the reset synchronizer and the reset flops a few edges to act
-        if (reset_edges >= 4) checking = 1;
-        expect_bundle_ready = 0;
-        expect_fetch_ready = 0;
-        expect_const_ready = 0;
-        expect_valid = 0;
-        expect_valid_loose = 0;
-        expect_illegal = 0;
-        hold_loose = first || reset_edges < 6;
-        return;
+    // Edge at which the core is held in reset
+    function void reset_edge();
+      // Let the writes due at the reset edge land
+      if (!in_reset) begin
+        frame = (frame + 1) % 4;
+        if (frame == 1) position_one_writes();
       end
-      previous_rst_n = 1;
+
+      core_reset();
+      reset_edges++;
+      // Give the reset flops a few edges to act after power-up
+      if (reset_edges >= 4) checking = 1;
+      expect_valid = 0;
+      expect_illegal = 0;
+
+      // The operand register can still load a quarter of a dropped bundle at the reset edge
+      hold_loose = !in_reset || reset_edges < 6;
+
+      in_reset = !sync_second;
+      if (sync_second) core_start = cycle;
+    endfunction
+
+    // Edge at which the core runs
+    function void run(observed_t o);
+      int position_now;
+      bit ready_next;
+      bit taking_beat;
+
       hold_loose = 0;
-      expect_valid_loose = 0;
-
-      // Reset synchronizer
-      if (!sync_second) begin
-        sync_second = sync_first;
-        sync_first = 1;
-        frame = 0;
-        expect_bundle_ready = 0;
-        expect_fetch_ready = sync_second;
-        expect_const_ready = sync_second;
-        expect_valid = 0;
-        expect_illegal = 0;
-        if (sync_second) core_start = cycle;
-        return;
-      end
-
       frame = (frame + 1) % 4;
       position_now = frame;
 
@@ -712,68 +726,30 @@ package isu_model_pkg;
       end
 
       // Position-1 writes
-      if (position_now == 1) begin
-        busy = 4'b0;
-        foreach (flight[i])
-          if (flight[i].accept + 17 == cycle) begin
-            busy |= written_components(flight[i]);
-            if (flight[i].legal)
-              for (int s = 0; s < 5; s++) begin
-                operation_t op;
-                op = slot_operation(flight[i].data, s);
-                if (op.opcode != 8'd0 && op.write) write_slot(flight[i], s);
-              end
-          end
-        if (queue.size() > 0 && queue[0].arrival < cycle
-            && busy[2*queue[0].half] == 1'b0 && busy[2*queue[0].half + 1] == 1'b0) begin
-          int word;
-          word = (int'(base[queue[0].wave]) + int'(queue[0].register)) % 256;
-          for (int c = 0; c < 2; c++) begin
-            int bank_index;
-            bank_index = 4*int'(queue[0].qpair) + 2*int'(queue[0].half) + c;
-            if (queue[0].arrival == cycle - 2) begin
-              fuzzy_t entry;
-              entry.bank = bank_index;
-              entry.word = word;
-              entry.value = bank[bank_index][word];
-              entry.known = bank_known[bank_index][word];
-              entry.reader = cycle - 1;
-              fuzzy.push_back(entry);
-            end
-            note_bank_write(bank_index, word, queue[0].data[128*c +: 128], !$isunknown(queue[0].data[128*c +: 128]));
-          end
-          beats_written++;
-          void'(queue.pop_front());
-        end
-        if (fill_full && fill_edge < cycle) begin
-          note_line_write(int'(fill_addr), fill_data, !$isunknown(fill_data));
-          fill_full = 0;
-          fills_written++;
-        end
-      end
+      if (position_now == 1) position_one_writes();
 
-      // Retire written bundles and stale fuzzy entries
+      // Retire written bundles
       while (flight.size() > 0 && flight[0].accept + 17 <= cycle) void'(flight.pop_front());
-      while (fuzzy.size() > 0 && fuzzy[0].reader + 2 < cycle) void'(fuzzy.pop_front());
 
       // Intake decision at position 3
-      // A beat taken at this edge is not yet in the queue, and one taken at the last position-1 edge
-      // was not in the queue at that edge.
+      // A beat taken at this edge holds a bundle of its wave as a queued one does. One taken at the last
+      // position-1 edge was not in the queue at that edge.
+      taking_beat = (o.fetch_valid === 1'b1) && fetch_room;
       ready_next = 0;
       if (position_now == 3 && o.bundle_valid === 1'b1) begin
         bit spacing;
         bit blocked;
         bit hold;
         spacing = !(last_accept_edge == cycle - 3 && last_accept_wave == int'(o.bundle_wave));
-        blocked = 0;
+        blocked = taking_beat && o.fetch_wave == o.bundle_wave;
         foreach (queue[i]) if (queue[i].wave == o.bundle_wave) blocked = 1;
         hold = (queue.size() == 4) || (queue.size() > 0 && queue[0].arrival < cycle - 2);
         if (spacing && !blocked && !hold) ready_next = 1;
         if (hold) holdoffs++;
       end
 
-      // Fetch and fill intake
-      if (o.fetch_valid === 1'b1 && o.fetch_ready === 1'b1) begin
+      // Fetch and fill intake on the core's own readies
+      if (taking_beat) begin
         beat_t beat;
         beat.wave = o.fetch_wave;
         beat.register = o.fetch_reg;
@@ -783,7 +759,7 @@ package isu_model_pkg;
         beat.arrival = cycle;
         queue.push_back(beat);
       end
-      if (o.const_valid === 1'b1 && o.const_ready === 1'b1) begin
+      if (o.const_valid === 1'b1 && fill_room) begin
         fill_full = 1;
         fill_addr = o.const_addr;
         fill_data = o.const_data;
@@ -791,7 +767,7 @@ package isu_model_pkg;
       end
 
       // Bundle intake
-      if (position_now == 0 && o.bundle_valid === 1'b1 && o.bundle_ready === 1'b1) begin
+      if (position_now == 0 && o.bundle_valid === 1'b1 && bundle_ready_q) begin
         bundle_record record;
         record = new();
         record.id = next_id++;
@@ -820,9 +796,9 @@ package isu_model_pkg;
       end
 
       // Ready registers
-      expect_bundle_ready = ready_next;
-      expect_fetch_ready = (queue.size() < 4);
-      expect_const_ready = !fill_full;
+      bundle_ready_q = ready_next;
+      fetch_room = (queue.size() < 4);
+      fill_room = !fill_full;
     endfunction
 
     // Outputs sampled just before an edge, against the last prediction
@@ -831,11 +807,18 @@ package isu_model_pkg;
       message = "";
       if (!checking) return message;
 
+      // The ports close as soon as rst_n falls, and open when the core leaves reset
       if (o.rst_n !== 1'b1) begin
-        if (o.bundle_ready !== 1'b0) message = {message, " bundle_ready not low in reset;"};
-        if (o.fetch_ready !== 1'b0) message = {message, " fetch_ready not low in reset;"};
-        if (o.const_ready !== 1'b0) message = {message, " const_ready not low in reset;"};
+        if (o.bundle_ready !== 1'b0) message = {message, " bundle_ready not low while rst_n is low;"};
+        if (o.fetch_ready !== 1'b0) message = {message, " fetch_ready not low while rst_n is low;"};
+        if (o.const_ready !== 1'b0) message = {message, " const_ready not low while rst_n is low;"};
       end else begin
+        bit expect_bundle_ready;
+        bit expect_fetch_ready;
+        bit expect_const_ready;
+        expect_bundle_ready = bundle_ready_q && sync_second;
+        expect_fetch_ready = fetch_room && sync_second;
+        expect_const_ready = fill_room && sync_second;
         if (o.bundle_ready !== expect_bundle_ready)
           message = {message, $sformatf(" bundle_ready %b, expected %b;", o.bundle_ready, expect_bundle_ready)};
         if (o.fetch_ready !== expect_fetch_ready)
@@ -843,9 +826,6 @@ package isu_model_pkg;
         if (o.const_ready !== expect_const_ready)
           message = {message, $sformatf(" const_ready %b, expected %b;", o.const_ready, expect_const_ready)};
       end
-
-      // An edge in reset may cut the quarter that was loading
-      if (o.rst_n !== 1'b1 && previous_rst_n) expect_valid_loose = 1;
 
       if (o.alu_valid === 1'b1 && expect_valid) begin
         if (o.alu_illegal !== expect_illegal)
@@ -864,11 +844,6 @@ package isu_model_pkg;
             if (seen !== expect_operand[32*i +: 32])
               message = {message, $sformatf(" operand %0d (lane %0d slot %0d source %0d) %h, expected %h;",
                                             i, i / 15, (i % 15) / 3, i % 3, seen, expect_operand[32*i +: 32])};
-          end else if (expect_either[i]) begin
-            checked_operands++;
-            if (seen !== expect_operand[32*i +: 32] && seen !== expect_alternate[32*i +: 32])
-              message = {message, $sformatf(" operand %0d %h, expected %h or %h;",
-                                            i, seen, expect_operand[32*i +: 32], expect_alternate[32*i +: 32])};
           end else skipped_operands++;
         end
 
@@ -887,10 +862,10 @@ package isu_model_pkg;
       end else if (o.alu_valid === 1'b1) begin
         message = {message, " alu_valid 1 with no quarter due;"};
       end else if (o.alu_valid === 1'b0) begin
-        if (expect_valid && !expect_valid_loose)
+        if (expect_valid)
           message = {message, $sformatf(" alu_valid 0, expected quarter %0d of wave %0d;", expect_quarter, expect_wave)};
         if (o.alu_illegal !== 1'b0) message = {message, " alu_illegal set while alu_valid is 0;"};
-        if (!hold_loose && !expect_valid_loose
+        if (!hold_loose
             && (o.alu_wave !== last_wave || o.alu_quarter !== last_quarter
                 || o.alu_opcode !== last_opcode || o.alu_operand !== last_operand))
           message = {message, " east outputs changed while alu_valid is 0;"};

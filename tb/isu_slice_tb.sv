@@ -240,6 +240,40 @@ package isu_stimulus_pkg;
       return bundle;
     endfunction
 
+    // Bundle whose slots x and y write components x and y of one register
+    function logic [447:0] xy_writes_bundle(int register);
+      recipe_t recipe;
+      logic [447:0] bundle;
+      recipe = basic_recipe();
+      recipe.empty_percent = 0;
+      recipe.write_percent = 0;
+      bundle = make_bundle(recipe);
+      for (int s = 0; s < 2; s++) begin
+        operation_t op;
+        op = slot_operation(bundle, s);
+        op.write = 1'b1;
+        op.dest_component = 2'(s);
+        op.dest_register = 5'(register);
+        bundle = set_slot(bundle, s, op);
+      end
+      return bundle;
+    endfunction
+
+    // The same with literal sources alone and the other slots empty, so that its results follow from the bundle
+    function logic [447:0] literal_xy_bundle(int register);
+      logic [447:0] bundle;
+      bundle = xy_writes_bundle(register);
+      for (int s = 0; s < 5; s++) begin
+        operation_t op;
+        op = slot_operation(bundle, s);
+        if (s < 2)
+          for (int k = 0; k < 3; k++) op.source[k].kind = 3'(KIND_LITERAL);
+        else op.opcode = 8'd0;
+        bundle = set_slot(bundle, s, op);
+      end
+      return bundle;
+    endfunction
+
     // Bundle whose sources all take previous results
     function logic [447:0] previous_bundle();
       recipe_t recipe;
@@ -466,22 +500,6 @@ module isu_slice_tb;
 
   // ALU model on the east edge
   logic [319:0] alu_stage [6];
-
-  function automatic logic [319:0] alu_result(logic [959:0] operand, logic [79:0] opcode);
-    logic [319:0] result;
-    for (int j = 0; j < 10; j++) begin
-      logic [31:0] a;
-      logic [31:0] b;
-      logic [31:0] c;
-      logic [31:0] op;
-      a = operand[32*(3*j) +: 32];
-      b = operand[32*(3*j + 1) +: 32];
-      c = operand[32*(3*j + 2) +: 32];
-      op = {24'd0, opcode[8*j +: 8]};
-      result[32*j +: 32] = (a ^ {b[24:0], b[31:25]}) + (c * 32'h9E37_79B1) + (op * 32'h0100_0193);
-    end
-    return result;
-  endfunction
 
   always @(posedge clk) begin
     alu_stage[0] <= alu_result(alu_operand, alu_opcode);
@@ -780,7 +798,8 @@ module isu_slice_tb;
   int data_waits;
   bit error_first;
   int data_rise_edges;
-  bit data_reset_at_address;
+  bit data_in_reset;
+  bit data_reset_coming;
   int data_fall_count;
   bit other_phase = 0;
   logic other_ready = 1'b1;
@@ -880,12 +899,17 @@ module isu_slice_tb;
   endfunction
 
   // Expected outcome of a finished transfer
+  // The core is in reset from the reset edge, the third clk edge with rst_n low, until it leaves reset. A
+  // transfer whose address phase comes between the fall and the reset edge ends with ERROR as well, because
+  // its request passes two synchronizer flops and so reaches the core at the reset edge at the earliest.
   task automatic judge_transfer(ahb_request_t request, bit error, logic [31:0] data, int waits);
     int expect_error;
     int word;
-    if (data_reset_at_address || data_rise_edges <= 2) expect_error = 1;
-    else if (fall_count != data_fall_count) expect_error = request.strict_error ? 1 : EITHER;
-    else if (data_rise_edges <= 6) expect_error = EITHER;
+    bit reset_met;
+    reset_met = data_reset_coming || fall_count != data_fall_count;
+    if (data_in_reset || data_reset_coming || data_rise_edges <= 1) expect_error = 1;
+    else if (reset_met) expect_error = request.strict_error ? 1 : EITHER;
+    else if (data_rise_edges <= 5) expect_error = EITHER;
     else expect_error = 0;
     ahb_transfers++;
     if (error) ahb_errors++;
@@ -897,7 +921,7 @@ module isu_slice_tb;
       fail($sformatf("AHB %s of 0x%03h: ERROR, expected OKAY", request.write ? "write" : "read", request.addr));
     if (expect_error == 0 && waits > wait_limit)
       fail($sformatf("AHB transfer to 0x%03h took %0d wait states", request.addr, waits));
-    if (error || fall_count != data_fall_count) return;
+    if (error || reset_met) return;
 
     word = int'(request.addr[11:2]);
     if (!request.write) begin
@@ -1056,18 +1080,20 @@ module isu_slice_tb;
       error_first = 0;
       data_time = $realtime;
       data_rise_edges = rise_edges;
-      data_reset_at_address = (rst_n !== 1'b1);
+      data_in_reset = model.core_in_reset();
+      data_reset_coming = !data_in_reset && (rst_n !== 1'b1 || !model.core_active());
       data_fall_count = fall_count;
       address_active = 0;
       -> address_taken;
-      // A write that starts in core reset ends with ERROR and changes no base
-      if (!data_reset_at_address) check_base_write(address_request, "at the address phase");
+      // A write that meets the core reset ends with ERROR, and the reset restores the base
+      if (!data_in_reset && !data_reset_coming) check_base_write(address_request, "at the address phase");
       hwdata <= address_request.write ? address_request.data : random32();
       if (address_request.other) begin
         other_phase <= 1'b1;
         other_left = address_request.other_waits;
         other_ready <= (other_left <= 0);
-      end else if (address_request.write && address_request.addr[11:2] == 10'h010)
+      end else if (address_request.write && address_request.addr[11:2] == 10'h010 && !data_in_reset
+                   && !data_reset_coming)
         begin_debug_post(address_request);
     end
 
@@ -1590,6 +1616,45 @@ module isu_slice_tb;
     join
     wait_quiet();
 
+    // A beat taken at the position-3 edge before a bundle of its wave holds the bundle until the beat is
+    // written, so the bundle's own writes stand. Waves 0 and 1 write x and y at E1 to E13, where the beat waits.
+    for (int qpair = 0; qpair < 2; qpair++) begin
+      logic [447:0] held;
+      logic [255:0] beat;
+      longint first;
+      int register;
+      int word;
+      phase($sformatf("fetch: beat of wave 0 taken at the position-3 edge before a wave-0 bundle, quarter pair %0d",
+                      qpair));
+      if (model.base[a] !== 8'd0) fail($sformatf("BASE_0 is %h, expected its reset value", model.base[a]));
+      register = random_below(8);
+      word = int'(model.base[a]) + register;
+      held = stimulus.literal_xy_bundle(register);
+      check_legal(held, "the bundle behind a beat");
+      beat = random256();
+      first = model.edge_at_position(model.cycle + 8, 2) + 2;
+      for (int n = 0; n < 4; n++)
+        push_bundle((n % 2) ? b : a, stimulus.xy_writes_bundle((register + 1 + random_below(7)) % 8), 0,
+                    (n == 0) ? first - 2 : 0);
+      push_bundle(a, held);
+      push_beat(a, register, 0, qpair, beat, 0, first + 14);
+      wait_quiet();
+
+      // Check that the bundle's result stands over the beat in both banks, and the frames it was held
+      for (int k = 0; k < 2; k++) begin
+        logic [127:0] value;
+        logic [127:0] expected;
+        expected = literal_result(held, k);
+        debug_word(4*qpair + k, word, value);
+        if (value !== expected)
+          fail($sformatf("bank %0d word %0d holds %h%s, expected the held bundle's result %h", 4*qpair + k, word,
+                         value, (value === beat[128*k +: 128]) ? " (the beat)" : "", expected));
+      end
+      expect_accept(0, first + 36, a, "bundle behind a beat taken at its position-3 edge");
+      phase($sformatf("fetch: bundle accepted at edge %0d, 20 edges late, and its x and y results stand in word %0d",
+                      first + 36, word));
+    end
+
     // A bundle of the fetching wave presented next to the handshake
     phase("fetch: bundles one and two cycles after the handshake");
     for (int offset = 0; offset < 8; offset++) begin
@@ -2082,11 +2147,17 @@ module isu_slice_tb;
           ahb_wait(id, result);
           if (!result.error) fail("transfer cut by core reset did not end with ERROR");
           wait_clk(20 + random_below(8));
-          #(clk_period * 0.3 * (round + 1));
+
+          // Present a read at the last hclk edge before the release, so that the first edge after it samples
+          // the address phase
+          @(posedge hclk);
+          #0.1;
+          id = issue_ahb(plain_request(0, 12'h014, 32'd0));
+          @(posedge hclk);
+          #(hclk_period * 0.2 * (round + 1));
           core_reset_release();
-          // A transfer in the first hclk cycle after the release
-          ahb_access(plain_request(0, 12'h014, 32'd0), result);
-          if (!result.error) fail("transfer in the first hclk cycle after the core reset did not end with ERROR");
+          ahb_wait(id, result);
+          if (!result.error) fail("transfer sampled at the first hclk edge after the core reset did not end with ERROR");
           repeat (8) @(posedge hclk);
           read_all_registers();
           debug_read(1, 64 + 3);
@@ -2103,12 +2174,18 @@ module isu_slice_tb;
         background_traffic(30);
         begin
           real fall;
+          int id;
           wait_clk(40 + n);
           #(clk_period * 0.1 * (n + 1));
+
+          // Issue the write half an hclk period ahead of the fall, so that its address phase is sampled 1.25
+          // to 3.75 ns after the fall, before or after the reset edge. Its data come too late for the core.
+          id = issue_ahb(plain_request(1, 12'h014, 32'h77));
+          #(hclk_period / 2.0);
           fall = $realtime;
           core_reset_assert();
-          ahb_access(plain_request(1, 12'h014, 32'h77), result);
-          if (!result.error) fail("write that started in core reset did not end with ERROR");
+          ahb_wait(id, result);
+          if (!result.error) fail("write whose address phase followed the fall of rst_n did not end with ERROR");
           if ($realtime < fall + 24.0 * clk_period) #(fall + 24.0 * clk_period - $realtime);
           else begin
             @(posedge clk);
