@@ -102,3 +102,38 @@ $(addprefix collector-selftest-,$(COLLECTOR_CASES)): collector-selftest-%: $(COL
 	@echo "collector-check-selftest: the check failed on the $* copy of the RTL"
 
 collector-check-selftest: $(addprefix collector-selftest-,$(COLLECTOR_CASES))
+
+# Core reset spread check
+# The check forces the core reset of bank control and issue half a period late, so it reaches inside the
+# design and has a top and a file list of its own, like the collector check.
+RESET_CHECK_DIR ?= $(SIM_ROOT)/build/reset_check
+POPPY_RESET_CHECK = poppy sim --timescale 1ns/1ps --threads 1 --top isu_reset_check_tb --seed $(SIM_SEED) +seed=$(SIM_SEED)
+
+# Message at which the check must fail on the copy of the RTL whose synchronizer asserts at once
+RESET_CHECK_FAIL := BENCH FAIL: bank [0-9]+ word [0-9]+ holds [0-9a-f]+, neither its old value
+
+.PHONY: reset-check reset-check-selftest
+
+reset-check:
+	@mkdir -p $(RESET_CHECK_DIR)
+	@cd $(SIM_ROOT) && $(POPPY_RESET_CHECK) --cache $(RESET_CHECK_DIR)/poppy_cache -f rtl/files.f -f tb/reset_check.f \
+	  2>&1 | tee $(RESET_CHECK_DIR)/reset_check.log; status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $(RESET_CHECK_DIR)/reset_check.log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "reset-check: pass"; \
+	else \
+	  echo "reset-check: FAIL ($(RESET_CHECK_DIR)/reset_check.log)"; exit 1; \
+	fi
+
+# Copy the RTL and restore the asynchronous assertion of the reset synchronizer in the copy
+$(RESET_CHECK_DIR)/async/rtl.f: $(SIM_ROOT)/tests/cases/reset_async.patch $(wildcard $(SIM_ROOT)/rtl/*.sv) $(SIM_ROOT)/rtl/files.f
+	rm -rf $(RESET_CHECK_DIR)/async && mkdir -p $(RESET_CHECK_DIR)/async
+	cp -r $(SIM_ROOT)/rtl $(RESET_CHECK_DIR)/async/
+	patch -p1 -d $(RESET_CHECK_DIR)/async < $<
+	sed 's|^rtl/|$(RESET_CHECK_DIR)/async/rtl/|' $(SIM_ROOT)/rtl/files.f > $@
+
+reset-check-selftest: $(RESET_CHECK_DIR)/async/rtl.f
+	cd $(SIM_ROOT) && ! $(POPPY_RESET_CHECK) --cache $(RESET_CHECK_DIR)/async/poppy_cache -f $< -f tb/reset_check.f \
+	  > $(RESET_CHECK_DIR)/async/selftest.log 2>&1
+	grep '^\[' $(RESET_CHECK_DIR)/async/selftest.log
+	grep -m1 -E '$(RESET_CHECK_FAIL)' $(RESET_CHECK_DIR)/async/selftest.log
+	@echo "reset-check-selftest: the check failed on the copy of the RTL whose synchronizer asserts at once"
