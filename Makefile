@@ -13,7 +13,7 @@ include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/isu_slice.toml
 
-.PHONY: help ci ci-signoff ci-crossing ci-collector ci-flow early signoff own-checks
+.PHONY: help ci ci-signoff ci-crossing ci-collector ci-reset ci-flow early signoff own-checks
 
 help:
 	@echo "make sim         testbench runs on the RTL"
@@ -23,15 +23,19 @@ help:
 	@echo "make crossing-selftest  the same test with 3 ns resets, which must fail"
 	@echo "make collector-check    every bench run with the collector capture check bound into the slice"
 	@echo "make collector-check-selftest  the same check on two patched copies of the RTL, which must fail"
+	@echo "make reset-check        the core reset reaching bank control and issue half a period late"
+	@echo "make reset-check-selftest  the same check on a copy of the RTL whose reset asserts at once, which must fail"
 	@echo "make ci          the checks that run on every landing"
 	@echo "make signoff     RTL to GDS, then sign-off and the own target checks"
 
 # Checks on every landing
-ci: ci-signoff ci-crossing ci-collector ci-flow
+ci: ci-signoff ci-crossing ci-collector ci-reset ci-flow
 
 ci-crossing: crossing-sim crossing-selftest
 
 ci-collector: collector-check collector-check-selftest
+
+ci-reset: reset-check reset-check-selftest
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci

@@ -22,21 +22,14 @@ straps, with the M7 edge straps in the west and east margins.
 
 ## Status
 
-The design is **signed off** as release 2.0: `make signoff
-PNR_THREADS=10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` from a clean
-checkout of commit a4778b9 with an empty `build/` ended with
-
-```
-SIGNOFF PASS isu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-```
-
-and every one of the project's own checks passed (run 25,
-[runs/r25_release.rst](runs/r25_release.rst)). It exited 0 after 2 h 45 min
-on 15 cores: about 10 minutes to the GDS and the rest in the sign-off run
-and the own checks. `make handoff` wrote every view in that checkout, and
-`make check-abstract` passed on them. The figures in this README come from
-run 25 unless a row names another run; the commits after a4778b9 change
-documents and run records only.
+The design is **not signed off** at this commit. Release 2.0 (commit a4778b9,
+run 25) ended SIGNOFF PASS, but two RTL defects were found in it and have
+been mended since: a bundle accepted one cycle after a fetch beat of its
+wavefront lost its result to that beat, and the core reset's assertion could
+reach the core registers at different edges, so that a bank write could take
+a mixture of two wavefronts' results. The mended RTL has not been through
+`make signoff` yet. The figures below are those of release 2.0 and do not
+describe it.
 
 Closed: setup and hold in both modes at every corner (+47.1 ps of setup at
 SS, +15.5 ps of hold at FF), the static drop (2.56% on VDD, 2.63% on VSS,
@@ -186,10 +179,11 @@ platform under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench (the saturation run included), coverage and mutants checks; the crossing testbench and its failing 3 ns case; the collector capture check on every bench run and its failure on two patched copies of the RTL; synthesis and the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check; the failing cases of the floorplan, strap, layer and technology checks. About 13 minutes (commit a4778b9, beside other runs). |
+| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench (the saturation run included), coverage and mutants checks; the crossing testbench and its failing 3 ns case; the collector capture check on every bench run and its failure on two patched copies of the RTL; the reset spread check and its failure on a copy of the RTL whose reset asserts at once; synthesis and the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check; the failing cases of the floorplan, strap, layer and technology checks. About 13 minutes (commit a4778b9, beside other runs). |
 | `make sim` | The testbench runs in the simulator |
 | `make crossing-sim`, `make crossing-selftest` | The AHB slave alone against resets, with synchronizers that pass a change one edge late at random; the self-test must fail with 3 ns resets |
 | `make collector-check`, `make collector-check-selftest` | Every bench run with a check bound into the slice that fails when a collector captures in a cycle in which its bank was not read for it; the same on two patched copies of the RTL, which must fail |
+| `make reset-check`, `make reset-check-selftest` | Core resets around a bundle's write, with bank control and issue seeing the reset half a period late; every word must keep its old value or take the whole result, and `alu_valid` must fall at the reset edge; the same on a copy of the RTL whose synchronizer passes the assertion at once, which must fail |
 | `make tech` | The seven-layer set-up in `build/tech/`, built from the installed kit and checked |
 | `make final` | Every stage from synthesis to the routed, filled and streamed GDS |
 | `make handoff` | GDS, abstract LEF, netlist, the SDC of both modes, the pin list, and SPEF and Liberty for SS, TT and FF |
@@ -210,8 +204,8 @@ own checks. Start it in the background; run one at a time.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | Reference model, testbench, collector capture check, behavioural SRAM and clock-gate models, the four-state check |
-| `tests/` | The patches on which the collector capture check must fail |
+| `tb/` | Reference model, testbench, collector capture check, reset spread check, behavioural SRAM and clock-gate models, the four-state check |
+| `tests/` | The patches on which the collector capture check and the reset spread check must fail |
 | `constraints/` | Functional and scan-shift constraints |
 | `tech/` | The script that builds the seven-layer set-up from the installed kit |
 | `flow/` | Floorplan, pins, grid, scan, placement, clock tree, routing, repair, finishing and hand-off stages |
