@@ -84,6 +84,12 @@ modes = ["func"]
 reason = "the fabric side's view of the core reset, taken from the core reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n reaches core registers only through the test-mode reset mux, which synthesis builds with the consensus term (rst_n or second_stage); with test_mode at 0 the mux gives second_stage for every value of rst_n, so the core registers take both edges of the reset from the synchronizer's second stage at one clk edge"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["hresetn"]
 to = ["u_ahb.u_fabric_running_sync.first_stage"]
