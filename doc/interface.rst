@@ -111,7 +111,8 @@ exactly while ``rst_n`` is low.
 Each reset must be held asserted for at least 20 ns, in test mode too. The
 other side of the register crossing sees a reset through a two-flop
 synchronizer and clears its end of the handshake one edge later, which takes
-at most three ``clk`` and four ``hclk`` cycles (13 ns) after ``rst_n`` falls. A shorter reset could be released before the
+at most three ``clk`` and four ``hclk`` cycles (13 ns) after ``rst_n`` falls.
+A shorter reset could be released before the
 fabric side has cleared its request, and the core would then repeat the last
 access. Hold ``scan_en`` and ``test_mode`` at 0 in functional operation.
 
@@ -323,7 +324,8 @@ cycles, for every bundle.
 
 While ``alu_valid`` is 0, ``alu_illegal`` is 0 and the other east outputs keep
 their last values, except at the reset edge of a core reset (see "Resets"),
-where they can take a quarter of a dropped bundle. The operands of an illegal bundle are not specified.
+where they can take a quarter of a dropped bundle. The operands of an illegal
+bundle are not specified.
 
 In a monitor that samples the ports just before each rising edge, a handshake
 seen at edge n is followed by ``alu_valid`` seen at edges n+7 to n+10.
@@ -367,13 +369,15 @@ wavefront are accepted in between. An illegal bundle changes neither.
 Acceptance and flow control
 ---------------------------
 
-``bundle_ready`` is a register. It is 1 only in the cycle that ends at an
-accepting edge, and only if all of these held at the edge before (position 3):
+``bundle_ready`` comes from a register, and ``rst_n`` closes it at once (see
+"Resets"). It is 1 only in the cycle that ends at an accepting edge, and only
+if all of these held at the edge before (position 3):
 
 * ``bundle_valid`` was 1;
 * the bundle accepted at the previous accepting edge, if any, was of another
   wavefront (so a wavefront's bundles are at least two frames apart);
-* no fetch beat of ``bundle_wave`` was in the fetch queue or taken at that edge;
+* no fetch beat of ``bundle_wave`` was in the fetch queue or taken at that
+  edge;
 * intake was not held off (see "Fetch return");
 * the core was out of reset.
 
@@ -423,8 +427,9 @@ A fetch beat carries two components of one register for one quarter pair:
      - bank word of the second component (y or w)
 
 A beat is taken at an edge where ``fetch_valid`` and ``fetch_ready`` are both
-1, into a queue of four beats. ``fetch_ready`` is a register, 1 while the queue
-has room after the current edge and the core is out of reset.
+1, into a queue of four beats. ``fetch_ready`` comes from a register. It is
+1 while the queue has room after the current edge and the core is out of
+reset, and ``rst_n`` closes it at once.
 
 Beats are written in order of arrival. At each position-1 edge after a beat's
 arrival edge, the oldest beat is written to both of its banks if no legal
@@ -448,9 +453,10 @@ Constant fill
 A fill writes constant line ``const_addr``: components x to w are
 ``const_data[31:0]`` to ``const_data[127:96]``. It is taken at an edge where
 ``const_valid`` and ``const_ready`` are both 1 into a one-line buffer, and
-written at the next position-1 edge. ``const_ready`` is a register, 1 while the
-buffer is empty after the current edge and the core is out of reset, so one
-line can be filled in every frame. ``const_valid`` may fall, and the payload
+written at the next position-1 edge. ``const_ready`` comes from a register.
+It is 1 while the buffer is empty after the current edge and the core is out
+of reset, and ``rst_n`` closes it at once, so one line can be filled in every
+frame. ``const_valid`` may fall, and the payload
 change, before the handshake.
 
 Where requests meet
@@ -479,7 +485,7 @@ Where requests meet
    * - Two slots writing one component, or a read-cycle conflict
      - the bundle is illegal
    * - ``BASE_w`` written while the wavefront has bundles in flight, beats
-     queued or a fetch outstanding
+       queued or a fetch outstanding
      - not allowed; software changes a base only while the wavefront is idle
        and has no fetch requested from memory that has not returned
    * - An illegal bundle counted in the cycle that ``ILLEGAL_w`` is cleared

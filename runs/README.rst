@@ -319,3 +319,25 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - 92,227
      - 13,113
      - ``r25_release.rst``
+   * - 26
+     - 58a965e (trials in the working tree before it)
+     - first release 2.1 run: ``make signoff`` from a clean checkout; sign-off failed one port without a buffer (``hwdata[11]``) in its electrical check and was stopped during the drop analysis
+     - +33.9 (routed)
+     - 0
+     - +15.5 (routed)
+     - 0
+     - 0 router; sign-off passed, 280 of 570 windows in five draws
+     - 91,245
+     - 12,856
+     - ``r26_release_attempt.rst``
+   * - 27
+     - 4e86684
+     - release 2.1: ``make signoff`` from a clean checkout, SIGNOFF PASS, every own check passed; drop VDD 2.77%, VSS 2.81%
+     - +58.3 (sign-off)
+     - 0
+     - +15.8 (sign-off)
+     - 0
+     - 0 router; sign-off passed, 361 of 570 windows in 16 draws
+     - 91,202
+     - 12,772
+     - ``r27_release.rst``

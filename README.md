@@ -8,12 +8,12 @@ sources) with their opcodes to the ALUs on its east edge. ALU results and
 texture fetch returns are written back, and an AHB-Lite slave on the north
 edge gives software the register bases, illegal-bundle counters and debug
 reads. The block is built for 1.0 GHz in ASAP7 with the metal stack cut to
-seven layers (M1 to M7), at 53,319 synthesized cells and ten SRAM macros.
+seven layers (M1 to M7), at 53,089 synthesized cells and ten SRAM macros.
 
 ![Layout of isu_slice](doc/isu_slice_layout.png)
 
-The picture shows the routed block of release 2.0 (183.1 x 290.5 um), drawn
-from the final DEF of run 25 by `flow/draw_overview.py` through `make
+The picture shows the routed block of release 2.1 (183.1 x 290.5 um), drawn
+from the final DEF of run 27 by `flow/draw_overview.py` through `make
 readme-picture`. The dark boxes are the SRAMs: two register banks in each
 corner, facing one channel, and the constant banks at the middle of the
 south and north edges. Each standard cell is coloured by the unit whose
@@ -22,52 +22,106 @@ straps, with the M7 edge straps in the west and east margins.
 
 ## Status
 
-The design is **not signed off** at this commit. Release 2.0 (commit a4778b9,
-run 25) ended SIGNOFF PASS, but two RTL defects were found in it and have
-been mended since: a bundle accepted one cycle after a fetch beat of its
-wavefront lost its result to that beat, and the core reset's assertion could
-reach the core registers at different edges, so that a bank write could take
-a mixture of two wavefronts' results. The mended RTL has not been through
-`make signoff` yet. The figures below are those of release 2.0 and do not
-describe it.
+The design is **signed off** as release 2.1: `make signoff
+PNR_THREADS=10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` from a clean
+checkout of commit 4e86684 with an empty `build/` ended with
 
-Closed: setup and hold in both modes at every corner (+47.1 ps of setup at
-SS, +15.5 ps of hold at FF), the static drop (2.56% on VDD, 2.63% on VSS,
+```
+SIGNOFF PASS isu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
+
+and every one of the project's own checks passed (run 27,
+[runs/r27_release.rst](runs/r27_release.rst)). It exited 0 after 1 h 34 min
+on 15 cores: about five minutes to the GDS and the rest in the sign-off run
+and the own checks. `make handoff` wrote every view in that checkout, and
+`make check-abstract` failed at three ports (below). The figures in this
+README come from run 27 unless a row names another run; the commits after
+4e86684 change documents and run records only.
+
+Closed: setup and hold in both modes at every corner (+58.3 ps of setup at
+SS, +15.8 ps of hold at FF), the static drop (2.77% on VDD, 2.81% on VSS,
 against 3%), clock trees, clock slew and the project's clock check, LVS,
-routing, grid, electrical limits, power, the testbench (16 runs with the
-saturation run), coverage, mutants, gate-level simulation, equivalence,
-netlist structure, clock-domain crossings, the lock of the specification's
-limits, and the own checks of SLVT share, strap share, layers above M7,
-scan shift, unknown control outputs and floorplan with the east pin order,
-and the timing model check of the hand-off views.
+routing, grid, electrical limits with a buffer at every port, power, the
+testbench (16 runs with the saturation run), coverage, mutants, gate-level
+simulation, equivalence, netlist structure, clock-domain crossings, the lock
+of the specification's limits, and the own checks of SLVT share, strap
+share, layers above M7, scan shift, unknown control outputs and floorplan
+with the east pin order. The reset spread check and the collector capture
+check pass, and each fails on its patched copies of the RTL.
 
 DRC passed with no marker of a rule that sign-off judges in every window
 that was drawn (it does not judge the 10 rules that the kit's stock blocks
-break too: 109,660 such markers in the sign-off run's draw). Sign-off checks
-114 of the die's 570 windows of 10 um in each run, and eight draws on
-the GDS of run 25 (the sign-off run's own, and seeds 2, 3, 4, 5, 8, 9 and 10,
-each run as `signoff run signoff/isu_slice.toml --only drc --seed N -j 3` or `-j 4`
-with its own `--out`) checked 322 of the 570 windows together. Of the 248
-windows that no draw checked, 94 lie more than half over an SRAM, 60 partly
-over one, 20 in the outer ring of windows along the die edge, and 74
-elsewhere, mostly in the channels between the paired banks of each corner
-and in the middle column beside the constant banks, where cells are sparse;
-the draws fell mostly on the logic (map in
-[runs/r25_release.rst](runs/r25_release.rst)).
+break too: 108,450 such markers in the sign-off run's draw). Sign-off checks
+114 of the die's 570 windows of 10 um in each run, and sixteen draws on
+the GDS of run 27 (the sign-off run's own, and seeds 2 to 16, each run as
+`signoff run signoff/isu_slice.toml --only drc --seed N -j 3` with its own
+`--out`) checked 361 of the 570 windows together. Of the 209 windows that no
+draw checked, 114 lie more than half over an SRAM, 39 partly over one, 12 in
+the outer ring of windows along the die edge, and 44 elsewhere, mostly in the
+south and north bands beside the constant banks, where cells are sparse; the
+draws fell mostly on the logic (map in
+[runs/r27_release.rst](runs/r27_release.rst)).
 
 Open, or not checked in full:
 
 - DRC of the windows that no draw checked (above).
-- The two mutants 100 and 105 of sign-off's mutation test (the capture
-  enables of the collectors) survive its testbench, which may not reach
-  inside the design; the collector capture check (`make collector-check`),
-  bound into the slice, fails on both (runs/r05_mutants.rst).
+- The timing model check (`make check-abstract`) fails at three ports: the
+  Liberty views' arcs of `res_data[209]`, `res_data[196]` and
+  `const_data[24]` are 5.2 to 5.4 ps slower than the routed block, against a
+  tolerance of 5 ps, while every port group agrees within 1.9 ps. The cause
+  was not traced; the integration notes say how to time these ports.
+- Three mutants of sign-off's mutation test survive its testbench. Mutants
+  100 and 106 (the capture enables of the collectors) lie where that
+  testbench may not reach; the collector capture check (`make
+  collector-check`), bound into the slice, fails on both
+  (runs/r05_mutants.rst). Mutant 4 holds `rst_n` at 1 in the test-mode
+  reset mux where it clears the core's view of the fabric reset, which acts
+  only in test mode; no test was written for it
+  ([runs/r26_release_attempt.rst](runs/r26_release_attempt.rst)).
 - The SRAMs' timing and power views are typical only, so the figures that
   rest on them (read and write paths, the drop) are estimates.
-- By the own clock check on the routed wires, the SRAM clocks arrive 81 to
-  146 ps before the mean register arrival at SS, against 60 ps aimed at the
-  tree stage (run 25); sign-off's setup and hold pass with it, and the gap
-  was not traced in full.
+- By the own clock check on the routed wires, the SRAM clocks arrive 62 to
+  99 ps before the mean register arrival at SS, against 60 ps aimed at the
+  tree stage (run 27); sign-off's setup and hold pass with it.
+
+## Release 2.1
+
+Release 2.1 mends two faults of release 2.0's RTL, each with a test that
+fails on the release 2.0 RTL (commits ae996a3 and dfc75a0):
+
+- A bundle accepted one cycle after a fetch beat of its wavefront lost its
+  result to that beat, because the intake missed a beat taken at the
+  position-3 edge. Such a bundle is now held until the beat is written
+  (`+test=fetch`).
+- The core reset's assertion reached the core registers at different edges,
+  so a bank write could take its enable and its data from registers that had
+  taken the reset one edge apart. Both edges of `rst_n` now pass through the
+  synchronizer, and the core takes the reset at the third `clk` edge at
+  which `rst_n` is low (`make reset-check`). The ready outputs still fall as
+  soon as `rst_n` falls, and at the two edges before the reset edge the core
+  runs on and takes what is presented where its own ready registers allow
+  (interface specification, section "Resets").
+
+The floorplan keeps release 2.0's outline and all 2,352 signal pins in place
+(commit 37019d2, compared in the final DEF of run 27),
+and placement puts a buffer back on each input port that setup repair left
+on logic (commit 4e86684), which the first release 2.1 run failed on
+([runs/r26_release_attempt.rst](runs/r26_release_attempt.rst)).
+
+| Figure | Release 2.1 (run 27) | Release 2.0 (run 25) |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS |
+| Setup at SS, functional and shift | +58.3 ps, +130.7 ps | +47.1 ps, +187.9 ps |
+| Hold at SS and FF | +37.7 ps, +15.8 ps | +38.1 ps, +15.5 ps |
+| Static drop, VDD and VSS | 2.77% (19.4 mV), 2.81% (19.7 mV) | 2.56% (17.9 mV), 2.63% (18.4 mV) |
+| Power, workload at TT | 74.46 mW (51.66 mW in the SRAMs) | 74.32 mW |
+| Cells and cell area | 91,202, 12,772.3 um2 | 92,227, 13,112.8 um2 |
+| Wire | 1,161,672 um | 1,181,916 um |
+| Die | 183.114 x 290.520 um, 53,198 um2 | the same |
+| Clock spread at the registers, SS | 37.9 ps (largest offset 19.6 ps) | 40.8 ps (21.8 ps) |
+| Timing model check | failed at three ports (5.2 to 5.4 ps) | passed (within 1.2 ps) |
+| DRC | no marker in 361 of the 570 windows (16 draws) | no marker in 322 of the 570 windows (eight draws) |
+| `make signoff` from a clean checkout | 1 h 34 min | 2 h 45 min (on another machine) |
 
 ## Release 2.0
 
@@ -99,21 +153,6 @@ Against release 1.2 it changes:
   way to the SRAM and padded with delay cells up to its aim.
 - Placement at a density of 0.50 in place of 0.60.
 
-| Figure | Release 2.0 (run 25) | Release 1.2 (run 20b) |
-|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (drop) |
-| Setup at SS, functional and shift | +47.1 ps, +187.9 ps | +27.6 ps functional |
-| Hold at SS and FF | +38.1 ps, +15.5 ps | +13.2 ps at FF |
-| Static drop, VDD and VSS | 2.56% (17.9 mV), 2.63% (18.4 mV) | 5.96%, 6.06% (42.4 mV) |
-| Worst drop lies | in the middle band, over the logic | between the z and w bank columns |
-| Power, workload at TT | 74.32 mW (51.66 mW in the SRAMs) | 77.07 mW |
-| Cells and cell area | 92,227, 13,112.8 um2 | 95,111, 12,911.7 um2 |
-| Wire | 1,181,916 um | 1,307,220 um (release 1.1) |
-| Die | 183.114 x 290.520 um, 53,198 um2 | 182.844 x 289.980 um, 53,021 um2 |
-| Clock spread at the registers, SS | 40.8 ps (largest offset 21.8 ps) | 53.4 ps (32.4 ps) |
-| DRC | no marker in 322 of the 570 windows (eight draws) windows | no marker in three draws of 111 of the 551 windows each |
-| `make signoff` from a clean checkout | 2 h 45 min (one level) | 6 h 37 min with release 1.1 (run 21) |
-
 The M7 straps stand in pairs every 6.08 um, except six pairs that would
 have fallen on an SRAM's keep-out beside rows and stand on those rows
 instead (commit a4778b9). In the first release 2.0 layout (run 24, commit
@@ -140,33 +179,34 @@ locked limits hold it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, both modes, OCV 5% | slack >= 0 | +47.1 ps functional (shift +187.9 ps) | sign-off, run 25 |
-| Hold at SS and FF | slack >= 0 | +38.1 ps at SS, +15.5 ps at FF, both modes | sign-off, run 25 |
-| Bundle-in to first operands-out | fixed, at most 9 cycles | 6 cycles in every run, spread 0 | sign-off bench, run 25 |
-| Throughput | 30 operands per cycle | 30.00 | sign-off bench, workload run, run 25 |
+| Setup at SS, both modes, OCV 5% | slack >= 0 | +58.3 ps functional (shift +130.7 ps) | sign-off, run 27 |
+| Hold at SS and FF | slack >= 0 | +37.7 ps at SS, +15.8 ps at FF, both modes | sign-off, run 27 |
+| Bundle-in to first operands-out | fixed, at most 9 cycles | 6 cycles in every run, spread 0 | sign-off bench, run 27 |
+| Throughput | 30 operands per cycle | 30.00 | sign-off bench, workload run, run 27 |
 | Registered result to operand register | one cycle | one cycle (PV two frames later) | `+test=forward` |
-| SLVT share of cells | at most 25% | 4.9% | `make check-vt`, run 25 |
-| Utilization after placement | 47% | 47.5% | run 25 placement report |
-| Aspect ratio, long edges west and east | about 1.6:1 | 1.60 (core 178.8 x 286.2 um) | floorplan report, run 25 |
-| Die area (outline goal) | at most 53,700 um2 | 53,198 um2 | sign-off, run 25 |
-| Static IR drop per rail, fed on M7 at the die edge | at most 3% | VDD 2.56% (17.9 mV), VSS 2.63% (18.4 mV) at 74.3 mW (estimate: typical-only SRAM views) | sign-off, run 25 |
-| Strap share of M6 tracks | at most 25% | 20.5% | `make check-straps`, run 25 |
-| Strap share of M7 tracks | at most 25% | 24.6% | `make check-straps`, run 25 |
-| Shapes above M7 in the GDS | none | none | `make check-gds-layers`, run 25 |
-| Macro area | at least 12,640 um2 | 12,640 | sign-off placement, run 25 |
-| Clock skew and insertion, clk | reported; own check: each register within 50 ps of the mean | sign-off 36.5 ps skew, mean arrival 293.8 ps at SS, port registers within 15.1 ps of it; own check: mean 320.0 ps, largest offset 21.8 ps, spread 40.8 ps at SS (13.3 and 26.3 ps at FF) | sign-off and `make check-clock`, run 25 |
-| Clock slew at registers | at most 60 ps at TT | 25.4 ps | sign-off, run 25 |
+| SLVT share of cells | at most 25% | 7.3% | `make check-vt`, run 27 |
+| Utilization after placement | 47% | 48.2% (47.0% planned; the outline is held at release 2.0's) | run 27 placement report |
+| Aspect ratio, long edges west and east | about 1.6:1 | 1.60 (core 178.8 x 286.2 um) | floorplan report, run 27 |
+| Die area (outline goal) | at most 53,700 um2 | 53,198 um2 | sign-off, run 27 |
+| Static IR drop per rail, fed on M7 at the die edge | at most 3% | VDD 2.77% (19.4 mV), VSS 2.81% (19.7 mV) at 74.5 mW (estimate: typical-only SRAM views) | sign-off, run 27 |
+| Strap share of M6 tracks | at most 25% | 20.5% | `make check-straps`, run 27 |
+| Strap share of M7 tracks | at most 25% | 24.6% | `make check-straps`, run 27 |
+| Shapes above M7 in the GDS | none | none | `make check-gds-layers`, run 27 |
+| Macro area | at least 12,640 um2 | 12,640 | sign-off placement, run 27 |
+| Clock skew and insertion, clk | reported; own check: each register within 50 ps of the mean | sign-off 36.6 ps skew, mean arrival 269.2 ps at SS, port registers within 16.3 ps of it; own check: mean 295.0 ps, largest offset 19.6 ps, spread 37.9 ps at SS (14.5 and 27.2 ps at FF) | sign-off and `make check-clock`, run 27 |
+| Clock slew at registers | at most 60 ps at TT | 26.4 ps | sign-off, run 27 |
 
 ## RTL freeze
 
-The RTL was frozen at commit aa6e64a. Three changes followed, each with its
+The RTL was frozen at commit aa6e64a. Four changes followed, each with its
 reason from a report or a test: each SRAM wrapper clocks its macro through a
 clock gate on its chip enable (commit 164e9b7), because the macro's view
 charged 2.7 mW on every SRAM's clock pin while the banks were enabled in 47%
 of the cycles (sign-off power report of run 10); the illegal-bundle counters
 saturate (release 1.2, then commit 18dca18); and the operand and result
 registers have a clock gate for each lane (commit 18dca18, from the clock
-gate report of run 23).
+gate report of run 23); and the two mends of release 2.1 (commit ae996a3),
+each with a test that fails on the release 2.0 RTL.
 
 ## Using the repository
 
@@ -179,7 +219,7 @@ platform under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench (the saturation run included), coverage and mutants checks; the crossing testbench and its failing 3 ns case; the collector capture check on every bench run and its failure on two patched copies of the RTL; the reset spread check and its failure on a copy of the RTL whose reset asserts at once; synthesis and the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check; the failing cases of the floorplan, strap, layer and technology checks. About 13 minutes (commit a4778b9, beside other runs). |
+| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench (the saturation run included), coverage and mutants checks; the crossing testbench and its failing 3 ns case; the collector capture check on every bench run and its failure on two patched copies of the RTL; the reset spread check and its failure on a copy of the RTL whose reset asserts at once; synthesis and the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check; the failing cases of the floorplan, strap, layer and technology checks. About 7 minutes (commit 4e86684, beside three DRC draws). |
 | `make sim` | The testbench runs in the simulator |
 | `make crossing-sim`, `make crossing-selftest` | The AHB slave alone against resets, with synchronizers that pass a change one edge late at random; the self-test must fail with 3 ns resets |
 | `make collector-check`, `make collector-check-selftest` | Every bench run with a check bound into the slice that fails when a collector captures in a cycle in which its bank was not read for it; the same on two patched copies of the RTL, which must fail |
@@ -195,8 +235,8 @@ platform under `$FLOW_HOME`.
 Stages are redone when the content of their inputs changes, and the router's
 thread count is one of those inputs, so give every make call the same
 `PNR_THREADS`. From a clean checkout, `make signoff PNR_THREADS=10
-SIGNOFF_CORES=12` took 2 h 45 min on 15 cores in run 25 (peak memory 18.4
-GB): about 10 minutes to the GDS, and the rest in the sign-off run and the
+SIGNOFF_CORES=12` took 1 h 34 min on 15 cores in run 27 (peak memory 19.8
+GB): about five minutes to the GDS, and the rest in the sign-off run and the
 own checks. Start it in the background; run one at a time.
 
 ## Where things are
