@@ -76,8 +76,8 @@ set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn] -to [get_cloc
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# Bound the core reset: rst_n is asynchronous and reaches the reset synchronizer's first stage and the gate on the
-# west ready outputs in this mode.
+# Bound the core reset: rst_n is asynchronous and reaches the reset synchronizer's first stage, and the consensus
+# term of the test-mode reset mux, which leads to the core registers and the west ready outputs in this mode.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # Drop hold on the core reset: its synchronizer takes any arrival.
 set_false_path -hold -from [get_ports rst_n]

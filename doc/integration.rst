@@ -220,9 +220,10 @@ block meets hold on its own.
 Each input is assumed to be driven by ``BUFx2_ASAP7_75t_R`` and each output to
 carry 4 fF. A weaker driver or a larger load comes out of the outside delay.
 
-The ``*_ready`` outputs come from registers through an AND gate with
-``rst_n``, which closes them as soon as ``rst_n`` falls. The sequencer uses
-them in the same cycle, and its logic behind them has 400 ps.
+The ``*_ready`` outputs come from registers through an AND gate with the
+synchronized core reset, which closes them one edge before the reset edge.
+The sequencer uses them in the same cycle, and its logic behind them has
+400 ps.
 
 The block's own clock trees give these mean arrivals at its registers, from
 the clock pins and midway between early and late, in sign-off of run 27
@@ -411,9 +412,7 @@ For you it changes:
   "Acceptance and flow control").
 * The core reset. Both edges of ``rst_n`` pass through the synchronizer, so
   the core takes the reset at the third ``clk`` edge at which ``rst_n`` is
-  low, and ``clk`` must run while ``rst_n`` is low. The ``*_ready`` outputs
-  still fall as soon as ``rst_n`` falls (section "Resets" of the interface
-  specification).
+  low, and ``clk`` must run while ``rst_n`` is low.
 * The netlist and the timing views. The outline, every pin and the outside
   delays of section "Timing" are those of release 2.0.
 

@@ -369,8 +369,8 @@ wavefront are accepted in between. An illegal bundle changes neither.
 Acceptance and flow control
 ---------------------------
 
-``bundle_ready`` comes from a register, and ``rst_n`` closes it at once (see
-"Resets"). It is 1 only in the cycle that ends at an accepting edge, and only
+``bundle_ready`` comes from a register, and a core reset closes it one edge
+before the reset edge (see "Resets"). It is 1 only in the cycle that ends at an accepting edge, and only
 if all of these held at the edge before (position 3):
 
 * ``bundle_valid`` was 1;
@@ -429,7 +429,7 @@ A fetch beat carries two components of one register for one quarter pair:
 A beat is taken at an edge where ``fetch_valid`` and ``fetch_ready`` are both
 1, into a queue of four beats. ``fetch_ready`` comes from a register. It is
 1 while the queue has room after the current edge and the core is out of
-reset, and ``rst_n`` closes it at once.
+reset, and a core reset closes it one edge before the reset edge.
 
 Beats are written in order of arrival. At each position-1 edge after a beat's
 arrival edge, the oldest beat is written to both of its banks if no legal
@@ -455,8 +455,8 @@ A fill writes constant line ``const_addr``: components x to w are
 ``const_valid`` and ``const_ready`` are both 1 into a one-line buffer, and
 written at the next position-1 edge. ``const_ready`` comes from a register.
 It is 1 while the buffer is empty after the current edge and the core is out
-of reset, and ``rst_n`` closes it at once, so one line can be filled in every
-frame. ``const_valid`` may fall, and the payload
+of reset, and a core reset closes it one edge before the reset edge. One line
+can be filled in every frame. ``const_valid`` may fall, and the payload
 change, before the handshake.
 
 Where requests meet
@@ -587,16 +587,20 @@ Each reset acts on its own domain alone.
    * - Reset
      - Effect
    * - ``rst_n`` (core)
-     - ``bundle_ready``, ``const_ready`` and ``fetch_ready`` fall as soon as
-       ``rst_n`` falls and stay low until the core is out of reset. The core
-       takes the reset at the third ``clk`` edge at which ``rst_n`` is low
-       (the reset edge), and an edge within a setup time of the fall may or
-       may not count. At the two edges before the reset edge the core runs
-       on: quarters issue, writes land, and a bundle, fetch beat or constant
-       line that is presented is taken where its ready would be 1 with
-       ``rst_n`` high. At the reset edge the bundles in flight are dropped
-       (no further issue or write), and the fetch queue, the fill buffer, PV
-       and PS, the pending debug read and ``DBG_*`` are cleared. ``BASE_w``
+     - The core takes the reset at the third ``clk`` edge at which ``rst_n``
+       is low (the reset edge), and an edge within a setup time of the fall
+       may or may not count. ``bundle_ready``, ``const_ready`` and
+       ``fetch_ready`` fall after the second of these edges and stay low until
+       the core is out of reset, so no port takes anything at the reset edge
+       or during the reset. At the two edges before the reset edge the core
+       runs on: quarters issue, writes land, and the ports take bundles,
+       beats and lines by the usual handshake. A bundle taken there is
+       dropped at the reset edge. A beat or line taken there is written by
+       the rules of "Fetch return" and "Constant fill" if its write falls at
+       or before the reset edge, and is cleared with the queue or the buffer
+       otherwise. At the reset edge the bundles in flight are dropped (no
+       further issue or write), and the fetch queue, the fill buffer, PV and
+       PS, the pending debug read and ``DBG_*`` are cleared. ``BASE_w``
        return to 32w and ``ILLEGAL_w`` to 0. ``alu_valid`` and
        ``alu_illegal`` are 0 from the reset edge. Bank and constant contents
        are kept, except that a write due at the reset edge or at one of the
@@ -607,6 +611,9 @@ Each reset acts on its own domain alone.
        transfer in progress is dropped (a write that has reached the core may
        have taken effect); the core, its registers and the bundle stream are
        unaffected.
+
+After power-up the outputs are defined from the first reset edge. Keep
+``bundle_valid``, ``fetch_valid`` and ``const_valid`` at 0 until then.
 
 After ``rst_n`` rises the core leaves reset two edges later and its frame
 starts. ``const_ready`` and ``fetch_ready`` rise at the edge at which the core

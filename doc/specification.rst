@@ -375,9 +375,12 @@ synchronizer ``isu_reset_sync`` for both its assertion and its release, so the
 reset reaches every core register as a signal timed on ``clk``, and all of them
 take it at the same edge. If the assertion passed at once instead, a bank
 write could take its enable and its data from registers that had taken the
-reset one edge apart. The west ``*_ready`` outputs are gated by ``rst_n``
-itself as well, so they fall as soon as ``rst_n`` falls, while the core runs
-on to its reset edge. ``hresetn`` is released synchronously to
+reset one edge apart. The west ``*_ready`` outputs are gated by the
+synchronized reset, so they fall one edge before the reset edge, and each
+port takes an item only where its ready output is 1. They are not gated by
+``rst_n`` itself, because the core takes items on ``clk``-timed signals up to
+its reset edge, and a port that closed at once would refuse items that the
+core still takes. ``hresetn`` is released synchronously to
 ``hclk``, as AMBA requires. It is used directly and timed as an AHB input.
 An AHB transfer in the first cycle after ``hresetn`` rises is therefore
 taken. While the core is in reset its ports accept nothing, and the
@@ -400,7 +403,8 @@ access that needs the core while the core is in reset, or that is waiting when
 the core reset arrives, ends with an ERROR response.
 
 Every crossing path, and every path from ``rst_n`` in functional mode (to the
-reset synchronizer and to the ready outputs), is bounded by a maximum delay of
+reset synchronizer, and through the test-mode reset mux to the core registers
+and the ready outputs), is bounded by a maximum delay of
 one core period (1,000 ps) with the clock latency ignored, and has no hold
 check. ``hresetn`` is bounded into ``clk`` by 2,000 ps in both modes, and
 ``rst_n`` into ``hclk`` by 2,000 ps in shift mode. Each such constraint carries its
@@ -884,7 +888,9 @@ run is selected by a plusarg.
        frames
    * - ``+test=core_reset``
      - Core reset alone in mid-traffic, with an access in the first cycle
-       after it, and a posted debug read that the reset drops
+       after it, a posted debug read that the reset drops, and a fetch beat
+       and a constant line presented as ``rst_n`` falls, at each frame
+       position
    * - ``+test=fabric_reset``
      - Fabric reset alone in mid-transfer, with a write and a read in the
        first cycle after it

@@ -3,7 +3,6 @@
 module isu_fetch_buffer (
   input  logic         clk,
   input  logic         core_rst_n,
-  input  logic         ports_open,
   input  logic         scan_en,
   input  logic [1:0]   phase,
 
@@ -65,8 +64,9 @@ module isu_fetch_buffer (
   logic         fill_room;
   logic         fill_stays;
 
-  // Take beats on the registered room, which the synchronized reset clears, and never on rst_n itself
-  assign push = fetch_valid & fetch_room & core_rst_n;
+  // Take a beat only on the ready that the port shows
+  assign fetch_ready = fetch_room & core_rst_n;
+  assign push = fetch_valid & fetch_ready;
 
   // Write the beat at the tail
   for (genvar e = 0; e < 4; e++) begin : g_entry
@@ -141,8 +141,6 @@ module isu_fetch_buffer (
     end
   end
 
-  assign fetch_ready = fetch_room & ports_open;
-
   // Present the head as it stands after a position-0 edge, where nothing retires
   assign next_valid = entry_valid[head] | push;
   assign next_wave = entry_valid[head] ? entry_wave[head] : fetch_wave;
@@ -176,7 +174,8 @@ module isu_fetch_buffer (
   end
 
   // Fill buffer, written at the next position-1 edge after its arrival
-  assign fill_push = const_valid & fill_room & core_rst_n;
+  assign const_ready = fill_room & core_rst_n;
+  assign fill_push = const_valid & const_ready;
 
   isu_clock_gate u_fill_gate (
     .clk       (clk),
@@ -202,6 +201,5 @@ module isu_fetch_buffer (
 
   assign fill_stays = (fill_valid_q & ~fill_written) | fill_push;
   assign fill_next_valid = fill_stays;
-  assign const_ready = fill_room & ports_open;
 
 endmodule

@@ -3,7 +3,6 @@
 module isu_intake (
   input  logic         clk,
   input  logic         core_rst_n,
-  input  logic         ports_open,
   input  logic         scan_en,
 
   // Sequencer
@@ -136,7 +135,7 @@ module isu_intake (
   assign same_wave = accepted_q & (intake_wave == bundle_wave);
   assign ready_d = (phase_q == 2'd2) & bundle_valid & ~same_wave
                  & ~fetch_waves_queued[bundle_wave] & ~fetch_hold_off;
-  assign accept = bundle_valid & ready_q;
+  assign accept = bundle_valid & bundle_ready;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -150,8 +149,8 @@ module isu_intake (
     end
   end
 
-  // The core takes a bundle on ready_q alone and drops it at the reset edge, while the sequencer sees the port close at once
-  assign bundle_ready = ready_q & ports_open;
+  // Close the port one edge ahead of the reset edge, so that the intake register never loads at that edge
+  assign bundle_ready = ready_q & core_rst_n;
 
   // Intake register
   isu_clock_gate u_intake_gate (

@@ -4,8 +4,7 @@ module isu_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_n_sync,
-  output logic ports_open
+  output logic rst_n_sync
 );
 
   logic first_stage;
@@ -20,8 +19,5 @@ module isu_reset_sync (
 
   // Pass the raw pin in test mode so that scan controls the reset
   assign rst_n_sync = test_mode ? rst_n : second_stage;
-
-  // Close the west ports as soon as rst_n falls, ahead of the core reset
-  assign ports_open = rst_n_sync & rst_n;
 
 endmodule

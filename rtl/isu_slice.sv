@@ -53,7 +53,6 @@ module isu_slice (
 );
 
   logic          core_rst_n;
-  logic          ports_open;
 
   // Frame and intake
   logic [1:0]    phase;
@@ -138,14 +137,12 @@ module isu_slice (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (core_rst_n),
-    .ports_open (ports_open)
+    .rst_n_sync (core_rst_n)
   );
 
   isu_intake u_intake (
     .clk                (clk),
     .core_rst_n         (core_rst_n),
-    .ports_open         (ports_open),
     .scan_en            (scan_en),
     .bundle_valid       (bundle_valid),
     .bundle_wave        (bundle_wave),
@@ -433,7 +430,6 @@ module isu_slice (
   isu_fetch_buffer u_fetch_buffer (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
-    .ports_open      (ports_open),
     .scan_en         (scan_en),
     .phase           (phase),
     .fetch_valid     (fetch_valid),

@@ -74,7 +74,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.first_stage"]
 modes = ["func"]
-reason = "the core reset synchronizer takes both edges of rst_n on clk edges, so every core register takes the assertion and the release at the same edge; rst_n also gates the west ready outputs, which no register samples inside the block"
+reason = "the core reset synchronizer takes both edges of rst_n on clk edges, so every core register takes the assertion and the release at the same edge"
 
 [[crossing]]
 scheme = "synchroniser"

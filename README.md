@@ -22,7 +22,10 @@ straps, with the M7 edge straps in the west and east margins.
 
 ## Status
 
-The design is **signed off** as release 2.1: `make signoff
+Release 2.2 mends the west ports at a core reset: the ready outputs fall one
+edge before the reset edge, and each port takes only what its ready output
+shows (section "Release 2.2"). Its RTL is **not signed off** yet. The rest of
+this README gives release 2.1, which was signed off: `make signoff
 PNR_THREADS=10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` from a clean
 checkout of commit 4e86684 with an empty `build/` ended with
 
@@ -84,6 +87,18 @@ Open, or not checked in full:
   99 ps before the mean register arrival at SS, against 60 ps aimed at the
   tree stage (run 27); sign-off's setup and hold pass with it.
 
+## Release 2.2
+
+Release 2.2 mends a fault of release 2.1's RTL. Release 2.1 closed the three
+ready outputs as soon as `rst_n` fell, while the core still took a bundle,
+fetch beat or constant line at the two edges before its reset edge, so a
+beat that the sequencer took back could still be written. The ready outputs
+are now gated by the synchronized core reset alone, so they fall one edge
+before the reset edge, and each port takes an item only at an edge where its
+valid and ready are both 1 (interface specification, section "Resets").
+`+test=core_reset` presents a beat and a line as `rst_n` falls and fails on
+the release 2.1 RTL.
+
 ## Release 2.1
 
 Release 2.1 mends two faults of release 2.0's RTL, each with a test that
@@ -97,10 +112,7 @@ fails on the release 2.0 RTL (commits ae996a3 and dfc75a0):
   so a bank write could take its enable and its data from registers that had
   taken the reset one edge apart. Both edges of `rst_n` now pass through the
   synchronizer, and the core takes the reset at the third `clk` edge at
-  which `rst_n` is low (`make reset-check`). The ready outputs still fall as
-  soon as `rst_n` falls, and at the two edges before the reset edge the core
-  runs on and takes what is presented where its own ready registers allow
-  (interface specification, section "Resets").
+  which `rst_n` is low (`make reset-check`).
 
 The floorplan keeps release 2.0's outline and all 2,352 signal pins in place
 (commit 37019d2, compared in the final DEF of run 27),
