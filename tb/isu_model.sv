@@ -255,7 +255,7 @@ package isu_model_pkg;
     logic [319:0] store_data [2][4];
     bit store_known [2][4];
 
-    // Ready registers of the core, which the ports show only while rst_n is high and the core runs
+    // Ready registers of the core, which the ports show while the synchronized reset is high
     bit bundle_ready_q = 0;
     bit fetch_room = 1;
     bit fill_room = 1;
@@ -734,7 +734,7 @@ package isu_model_pkg;
       // Intake decision at position 3
       // A beat taken at this edge holds a bundle of its wave as a queued one does. One taken at the last
       // position-1 edge was not in the queue at that edge.
-      taking_beat = (o.fetch_valid === 1'b1) && fetch_room;
+      taking_beat = (o.fetch_valid === 1'b1) && (o.fetch_ready === 1'b1);
       ready_next = 0;
       if (position_now == 3 && o.bundle_valid === 1'b1) begin
         bit spacing;
@@ -748,7 +748,7 @@ package isu_model_pkg;
         if (hold) holdoffs++;
       end
 
-      // Fetch and fill intake on the core's own readies
+      // Fetch and fill intake on the readies seen at the ports
       if (taking_beat) begin
         beat_t beat;
         beat.wave = o.fetch_wave;
@@ -759,7 +759,7 @@ package isu_model_pkg;
         beat.arrival = cycle;
         queue.push_back(beat);
       end
-      if (o.const_valid === 1'b1 && fill_room) begin
+      if (o.const_valid === 1'b1 && o.const_ready === 1'b1) begin
         fill_full = 1;
         fill_addr = o.const_addr;
         fill_data = o.const_data;
@@ -767,7 +767,7 @@ package isu_model_pkg;
       end
 
       // Bundle intake
-      if (position_now == 0 && o.bundle_valid === 1'b1 && bundle_ready_q) begin
+      if (position_now == 0 && o.bundle_valid === 1'b1 && o.bundle_ready === 1'b1) begin
         bundle_record record;
         record = new();
         record.id = next_id++;
@@ -804,28 +804,23 @@ package isu_model_pkg;
     // Outputs sampled just before an edge, against the last prediction
     function string check(observed_t o);
       string message;
+      bit expect_bundle_ready;
+      bit expect_fetch_ready;
+      bit expect_const_ready;
       message = "";
       if (!checking) return message;
 
-      // The ports close as soon as rst_n falls, and open when the core leaves reset
-      if (o.rst_n !== 1'b1) begin
-        if (o.bundle_ready !== 1'b0) message = {message, " bundle_ready not low while rst_n is low;"};
-        if (o.fetch_ready !== 1'b0) message = {message, " fetch_ready not low while rst_n is low;"};
-        if (o.const_ready !== 1'b0) message = {message, " const_ready not low while rst_n is low;"};
-      end else begin
-        bit expect_bundle_ready;
-        bit expect_fetch_ready;
-        bit expect_const_ready;
-        expect_bundle_ready = bundle_ready_q && sync_second;
-        expect_fetch_ready = fetch_room && sync_second;
-        expect_const_ready = fill_room && sync_second;
-        if (o.bundle_ready !== expect_bundle_ready)
-          message = {message, $sformatf(" bundle_ready %b, expected %b;", o.bundle_ready, expect_bundle_ready)};
-        if (o.fetch_ready !== expect_fetch_ready)
-          message = {message, $sformatf(" fetch_ready %b, expected %b;", o.fetch_ready, expect_fetch_ready)};
-        if (o.const_ready !== expect_const_ready)
-          message = {message, $sformatf(" const_ready %b, expected %b;", o.const_ready, expect_const_ready)};
-      end
+      // Check each ready against its register, which the port shows until the second edge with rst_n low
+      // and again from the edge at which the core leaves reset
+      expect_bundle_ready = bundle_ready_q && sync_second;
+      expect_fetch_ready = fetch_room && sync_second;
+      expect_const_ready = fill_room && sync_second;
+      if (o.bundle_ready !== expect_bundle_ready)
+        message = {message, $sformatf(" bundle_ready %b, expected %b;", o.bundle_ready, expect_bundle_ready)};
+      if (o.fetch_ready !== expect_fetch_ready)
+        message = {message, $sformatf(" fetch_ready %b, expected %b;", o.fetch_ready, expect_fetch_ready)};
+      if (o.const_ready !== expect_const_ready)
+        message = {message, $sformatf(" const_ready %b, expected %b;", o.const_ready, expect_const_ready)};
 
       if (o.alu_valid === 1'b1 && expect_valid) begin
         if (o.alu_illegal !== expect_illegal)

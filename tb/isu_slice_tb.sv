@@ -2113,6 +2113,96 @@ module isu_slice_tb;
     join
   endtask
 
+  // Fetch beat or constant line presented as rst_n falls, with R1 at a frame position
+  task automatic item_at_reset(bit fill, int position);
+    int wave;
+    int register;
+    int half;
+    int qpair;
+    int word;
+    int write_offset;
+    bit handed;
+    bit written;
+    real fall;
+    real hold;
+    logic [255:0] old_value;
+    logic [255:0] new_value;
+    logic [255:0] expected;
+    wave = 6;
+    register = 10 + position;
+    half = position % 2;
+    qpair = position / 2;
+
+    // Load the old word through the port, so that the model knows it
+    if (fill) begin
+      word = 200 + position;
+      old_value = {128'd0, random128()};
+      new_value = {128'd0, random128()};
+      push_fill(word, old_value[127:0]);
+    end else begin
+      word = (int'(model.base[wave]) + register) % 256;
+      old_value = random256();
+      new_value = random256();
+      push_beat(wave, register, half, qpair, old_value);
+    end
+    wait_quiet();
+
+    // Drop rst_n and raise valid 0.4 of a period ahead of R1
+    do @(negedge clk); while (model.position() != (position + 3) % 4);
+    #(clk_period * 0.1);
+    fall = $realtime;
+    core_reset_assert();
+    if (fill) begin
+      const_valid = 1'b1;
+      const_addr = 8'(word);
+      const_data = new_value[127:0];
+    end else begin
+      fetch_valid = 1'b1;
+      fetch_wave = 3'(wave);
+      fetch_reg = 5'(register);
+      fetch_half = 1'(half);
+      fetch_qpair = 1'(qpair);
+      fetch_data = new_value;
+    end
+    #(clk_period * 0.3);
+    handed = fill ? (const_ready === 1'b1) : (fetch_ready === 1'b1);
+
+    // Withdraw the item just after R1, whether it was taken there or its ready read 0.
+    // A non-blocking assignment here would run as a blocking one in Verilator and race the scoreboard at
+    // R1, so the change waits until after the edge.
+    #(clk_period * 0.2);
+    const_valid = 1'b0;
+    fetch_valid = 1'b0;
+
+    // Expect the write to land only if it falls at or before the reset edge R1+2
+    write_offset = (4 - position) % 4 + 1;
+    written = handed && write_offset <= 2;
+    expected = written ? new_value : old_value;
+
+    hold = clk_period * $ceil(22.0 / clk_period);
+    #(fall + hold - $realtime);
+    core_reset_release();
+    while (!model.core_active()) @(posedge clk);
+    repeat (8) @(posedge hclk);
+
+    // Read both banks that the item writes
+    for (int c = 0; c < 2; c++) begin
+      int bank;
+      logic [127:0] value;
+      logic [127:0] want;
+      bank = fill ? 8 + c : 4*qpair + 2*half + c;
+      want = fill ? {64'd0, expected[64*c +: 64]} : expected[128*c +: 128];
+      debug_word(bank, word, value);
+      phase($sformatf("core_reset: %s with R1 at position %0d %s, bank %0d word %0d read %h, expected %s %h",
+                      fill ? "line" : "beat", position, handed ? "handed over" : "taken back", bank, word,
+                      value, written ? "new" : "old", want));
+      if (value !== want)
+        fail($sformatf("%s presented as rst_n fell, R1 at position %0d, %s: bank %0d word %0d read %h, expected %s %h",
+                       fill ? "constant line" : "fetch beat", position, handed ? "handed over" : "taken back",
+                       bank, word, value, written ? "the new data" : "the old word", want));
+    end
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     ahb_result_t result;
@@ -2245,6 +2335,11 @@ module isu_slice_tb;
                        model.bank[0][word]));
       phase($sformatf("core_reset: reposted read of word %0d returned %h", word, word_value));
     end
+
+    // A beat, then a line, meets the fall of rst_n at each frame position
+    phase("core_reset: fetch beat and constant line presented as rst_n falls");
+    for (int fill = 0; fill < 2; fill++)
+      for (int position = 0; position < 4; position++) item_at_reset(fill, position);
 
     // Last, since the model knows no test mode: rst_n acts on the core at once
     phase("core_reset: test_mode passes rst_n straight to the core");
