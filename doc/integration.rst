@@ -166,11 +166,11 @@ follows.
      - From the chip supply to the strap ends at the block edge
      - 3% less the block's measured drop
 
-Sign-off measured 2.77% on VDD (19.4 mV) and 2.81% on VSS (19.7 mV) at
-worst in run 27 (release 2.1), at a clock buffer in the middle of the die,
-with the feed on M7 at the places above. That leaves 0.19% of the 3% on VSS
-(0.23% on VDD), about 1.3 mV, for your path from the chip supply to the
-block's strap ends. The
+Sign-off measured 2.68% on VDD (18.8 mV) and 2.78% on VSS (19.5 mV) at
+worst in run 29 (release 2.2), at a clock buffer just south of the north
+register banks, with the feed on M7 at the places above. That leaves 0.22%
+of the 3% on VSS (0.32% on VDD), about 1.5 mV, for your path from the chip
+supply to the block's strap ends. The
 analysis counts 4 mW for each of the eight 256x128 macros and 2.5 mW for
 each of the two 256x64 macros, beside the power of the workload run (the
 macros' own power included), so the figure is an estimate.
@@ -226,8 +226,8 @@ The sequencer uses them in the same cycle, and its logic behind them has
 400 ps.
 
 The block's own clock trees give these mean arrivals at its registers, from
-the clock pins and midway between early and late, in sign-off of run 27
-(release 2.1):
+the clock pins and midway between early and late, in sign-off of run 29
+(release 2.2):
 
 .. list-table::
    :header-rows: 1
@@ -236,26 +236,26 @@ the clock pins and midway between early and late, in sign-off of run 27
      - ``clk`` mean arrival
      - ``hclk`` mean arrival
    * - SS 0.63 V 100 C
-     - 269.2 ps
-     - 81.9 ps
+     - 272.2 ps
+     - 92.8 ps
    * - TT 0.7 V 25 C
-     - 208.6 ps
-     - 63.3 ps
+     - 212.5 ps
+     - 72.5 ps
    * - FF 0.77 V 0 C
-     - 176.4 ps
-     - 53.3 ps
+     - 181.3 ps
+     - 62.1 ps
 
-The skew of ``clk`` over its registers is 36.6 ps in sign-off, whose port
-registers lie within 16.3 ps of their mean arrival at SS. By the project's
-clock check every register lies within 19.6 ps of the mean at SS (14.5 ps at
-FF), against 50 ps, and the arrivals spread over 37.9 ps at SS and 27.2 ps
-at FF (run 27). The worst clock slew at a register is 26.4 ps at TT. The
+The skew of ``clk`` over its registers is 29.0 ps in sign-off, whose port
+registers lie within 14.0 ps of their mean arrival at SS. By the project's
+clock check every register lies within 16.7 ps of the mean at SS (12.8 ps at
+FF), against 50 ps, and the arrivals spread over 32.7 ps at SS and 25.3 ps
+at FF (run 29). The worst clock slew at a register is 26.4 ps at TT. The
 SRAMs are clocked through gates of their own, with late arrivals between
-196.0 and 233.2 ps at SS by the same check, against 276.7 to 314.6 ps at the
+179.8 and 238.5 ps at SS by the same check, against 282.0 to 314.7 ps at the
 registers.
 
-The block keeps at least 10 ps of hold slack at FF on its own (+15.8 ps in
-run 27), because a top level's flat timing reads a block's hold 4 to 6 ps
+The block keeps at least 10 ps of hold slack at FF on its own (+15.5 ps in
+run 29), because a top level's flat timing reads a block's hold 4 to 6 ps
 worse than the block alone.
 
 The ALU must return each quarter's results exactly seven cycles after the
@@ -283,7 +283,7 @@ Scan
    * - Ports
      - Use
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 16 chains on ``clk``, of 837 or 838 flops each (run 27)
+     - 16 chains on ``clk``, of 837 or 838 flops each (run 29)
    * - ``scan_in[16]``, ``scan_out[16]``
      - One chain on ``hclk``
    * - ``scan_en``
@@ -352,8 +352,8 @@ worst setup and hold slack of each port group with the routed block's own at
 the same corner, with the block's SPEF. Both views count the port delays
 from the clock edge at the block's pins, so the slacks themselves are not the
 budgets above, and the SDC's 5% derates stay on in both, so apply the same
-derates to the model's arcs at the top level. On the views of run 27 the
-worst slack of every port group agrees within 1.9 ps at every corner:
+derates to the model's arcs at the top level. On the views of run 29 the
+worst slack of every port group agrees within 1.6 ps at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -363,30 +363,31 @@ worst slack of every port group agrees within 1.9 ps at every corner:
      - Largest hold difference
      - Fabric reset setup difference
    * - SS
-     - -1.9 ps (east inputs)
-     - +0.4 ps (east inputs)
-     - +236.6 ps
-   * - TT
-     - -0.8 ps (scan inputs)
-     - +0.8 ps (east inputs)
-     - +186.3 ps
-   * - FF
-     - -0.6 ps (scan inputs)
+     - -0.7 ps (AHB inputs)
      - +1.3 ps (east inputs)
-     - +159.9 ps
+     - +241.2 ps
+   * - TT
+     - -0.7 ps (AHB inputs)
+     - +1.4 ps (east inputs)
+     - +190.3 ps
+   * - FF
+     - -0.8 ps (AHB inputs)
+     - +1.6 ps (east inputs)
+     - +163.9 ps
 
-Port by port, the check fails at three ports, where the model's arc is
-slower than the block by more than its 5 ps tolerance: ``res_data[209]``
-(5.2 to 5.4 ps at every corner), ``res_data[196]`` (5.4 ps in setup at SS)
-and ``const_data[24]`` (5.2 ps in hold at TT). The model reads these ports'
-setup up to 5.4 ps short and their hold up to 5.4 ps long, so time them flat
-at the top level or keep 6 ps of hold margin on them there. The cause was
-not traced.
+Port by port, the check fails at four ports, where the model's arc differs
+from the block by more than its 5 ps tolerance. In setup the model gives
+``res_data[116]`` and ``res_data[70]`` 5.5 to 6.1 ps less slack than the
+block at every corner. In hold it gives ``res_data[116]`` (every corner),
+``res_data[70]`` (SS and TT) and ``res_data[115]`` (TT) 5.1 to 6.0 ps more
+slack than the block, and ``fetch_valid`` 5.4 ps less at SS. Time the three
+``res_data`` ports flat at the top level or keep 7 ps of hold margin on them
+there. The cause was not traced.
 
 The fabric reset is shown apart. Its bound into ``clk`` is set with
 ``-ignore_clock_latency``, which a Liberty arc cannot carry, because the arc
 holds the clock tree, so the model reads its setup late by the tree's early
-arrival at the synchronizer (160 to 237 ps). The path has more than 770 ps of
+arrival at the synchronizer (164 to 241 ps). The path has more than 700 ps of
 slack in the block. The check fails when the SS view is timed at FF
 (``make check-abstract-selftest``).
 
@@ -399,6 +400,22 @@ The pin list is written from the routed DEF, and every row in it is found in
 the LEF on the same layer. Its supply rows are the M7 pins where you join
 the grid: the strap ends at the north and south edges and the edge straps at
 the west and east edges.
+
+Release 2.2
+-----------
+
+Release 2.2 mends a fault of release 2.1's RTL and keeps its floorplan.
+For you it changes:
+
+* The west ready outputs at a core reset. ``bundle_ready``, ``const_ready``
+  and ``fetch_ready`` fall after the second ``clk`` edge at which ``rst_n``
+  is low, one edge before the reset edge, where release 2.1 closed them as
+  soon as ``rst_n`` fell and still took items at those two edges. A
+  handshake at the first two edges is now a real one, and no port takes an
+  item that its ready output did not show (section "Resets" of the interface
+  specification, which also states what the outputs do after power-up).
+* The netlist and the timing views. The outline, every pin and the outside
+  delays of section "Timing" are those of release 2.0.
 
 Release 2.1
 -----------
@@ -453,22 +470,22 @@ share of the limit.
 Sign-off
 --------
 
-Release 2.1 is signed off: ``make signoff`` from a clean checkout ended
+Release 2.2 is signed off: ``make signoff`` from a clean checkout ended
 with SIGNOFF PASS, and every one of the project's own checks passed (run
-27). DRC found no marker in any window that it checked: each sign-off run
-checks 114 of the die's 570 windows of 10 um, and sixteen draws on the GDS of run 27 checked 361
-of the 570 windows together. Of the 209 windows that no draw checked, 153 lie
-wholly or partly over an SRAM, 12 along the die edge, and 44 mostly in the
-south and north bands beside the constant banks.
+29). DRC found no marker in any window that it checked: each sign-off run
+checks 114 of the die's 570 windows of 10 um, and 16 draws on the GDS of
+run 29 checked 386 of the 570 windows together. Of the 184
+windows that no draw checked, 121 lie wholly or partly over an SRAM,
+9 along the die edge, and 54 elsewhere.
 
 Open items
 ----------
 
 * DRC of the windows that no draw checked (above).
-* The timing model check fails at three ports by up to 0.4 ps beyond its
+* The timing model check fails at four ports by up to 1.1 ps beyond its
   5 ps tolerance (section "Views").
 * The SRAMs have typical-only timing and power views, so the arcs through
   them, the drop and the power are estimates.
 * By the project's clock check on the routed wires, the SRAM clocks arrive
-  62 to 99 ps before the mean register arrival at SS, where the tree aimed
+  60 to 118 ps before the mean register arrival at SS, where the tree aimed
   at 60 ps; sign-off's setup and hold pass with it.

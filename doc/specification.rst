@@ -455,11 +455,11 @@ In run 22, taps on nets of the closest latency anywhere put five SRAM
 buffers at the root in the middle of the die, and in run 23 ten buffers
 side by side at one tap raised the drop there by 5 mV over its
 surroundings. The banks of the south corners lie about 160 um from the
-root. In release 2.1 (run 27) the SRAM clocks stood at 201.7 to 254.8 ps at
-the tree stage against an aim of 214.0 ps, up to 41 ps after it and still
+root. In release 2.2 (run 29) the SRAM clocks stood at 195.9 to 265.3 ps at
+the tree stage against an aim of 215.1 ps, up to 50 ps after it and still
 before the mean register arrival. On the routed wires the project's clock
-check reads them 62 to 99 ps before the mean register arrival at SS, more
-than the 60 ps aimed at; no stage re-aims them after routing, and
+check reads them 60 to 118 ps before the mean register arrival at SS, as
+much as or more than the 60 ps aimed at; no stage re-aims them after routing, and
 sign-off's setup and hold pass with them.
 The gate is sized up to ``ICGx4`` for the SRAM's 25 fF clock pin.
 ``scan_en`` is timed as a core input in the flow, so it gets its own buffer
@@ -491,9 +491,10 @@ the synthesized cell area times 1.57, so that utilization is 47% after
 placement: (7,265 x 1.57 + 12,640) / 0.47 = 51,162 um2, a core of
 178.8 x 286.2 um (aspect 1.60) inside a die of 183.1 x 290.5 um (53,198 um2,
 against the outline goal of at most 53,700 um2). The long edges face west
-and east. Release 2.1 synthesizes to 7,281 um2, which would add one row, so
-its floorplan takes 11,408 um2 in place of the scaled area and keeps the
-outline and pins of release 2.0, where chip integration has placed them.
+and east. Release 2.1 synthesizes to 7,281 um2, which would add one row, and
+release 2.2 to 7,217 um2; both floorplans take 11,408 um2 in place of the
+scaled area and keep the outline and pins of release 2.0, where chip
+integration has placed them.
 
 The SRAMs draw about two thirds of the supply current (52 of 77 mW in the
 workload), and the top level feeds the grid only at the block's edges, so

@@ -341,3 +341,25 @@ sign-off. Area is the standard-cell area (no macros, taps or fill).
      - 91,202
      - 12,772
      - ``r27_release.rst``
+   * - 28
+     - 32b909d
+     - release 2.2: ``make signoff`` from a clean checkout, SIGNOFF PASS, every own check passed; its output folder was lost when the machine was replaced, and only its recorded figures are left
+     - +49.7 (sign-off)
+     - 0
+     - +15.5 (sign-off)
+     - 0
+     - 0 router; sign-off passed (114 windows)
+     - 91,124
+     - 12,653
+     - ``r29_release.rst``
+   * - 29
+     - 32b909d
+     - release 2.2 again, on the new machine: ``make signoff`` from a clean checkout, SIGNOFF PASS, every own check passed, the same recorded figures as run 28; drop VDD 2.68%, VSS 2.78%
+     - +49.7 (sign-off)
+     - 0
+     - +15.5 (sign-off)
+     - 0
+     - 0 router; sign-off passed, 386 of 570 windows in 16 draws
+     - 91,124
+     - 12,653
+     - ``r29_release.rst``

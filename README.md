@@ -8,12 +8,12 @@ sources) with their opcodes to the ALUs on its east edge. ALU results and
 texture fetch returns are written back, and an AHB-Lite slave on the north
 edge gives software the register bases, illegal-bundle counters and debug
 reads. The block is built for 1.0 GHz in ASAP7 with the metal stack cut to
-seven layers (M1 to M7), at 53,089 synthesized cells and ten SRAM macros.
+seven layers (M1 to M7), at 52,338 synthesized cells and ten SRAM macros.
 
 ![Layout of isu_slice](doc/isu_slice_layout.png)
 
-The picture shows the routed block of release 2.1 (183.1 x 290.5 um), drawn
-from the final DEF of run 27 by `flow/draw_overview.py` through `make
+The picture shows the routed block of release 2.2 (183.1 x 290.5 um), drawn
+from the final DEF of run 29 by `flow/draw_overview.py` through `make
 readme-picture`. The dark boxes are the SRAMs: two register banks in each
 corner, facing one channel, and the constant banks at the middle of the
 south and north edges. Each standard cell is coloured by the unit whose
@@ -22,27 +22,26 @@ straps, with the M7 edge straps in the west and east margins.
 
 ## Status
 
-Release 2.2 mends the west ports at a core reset: the ready outputs fall one
-edge before the reset edge, and each port takes only what its ready output
-shows (section "Release 2.2"). Its RTL is **not signed off** yet. The rest of
-this README gives release 2.1, which was signed off: `make signoff
-PNR_THREADS=10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` from a clean
-checkout of commit 4e86684 with an empty `build/` ended with
+The design is **signed off** as release 2.2: `make signoff PNR_THREADS=10
+SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` from a clean checkout of commit
+32b909d with an empty `build/` ended with
 
 ```
 SIGNOFF PASS isu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-and every one of the project's own checks passed (run 27,
-[runs/r27_release.rst](runs/r27_release.rst)). It exited 0 after 1 h 34 min
-on 15 cores: about five minutes to the GDS and the rest in the sign-off run
-and the own checks. `make handoff` wrote every view in that checkout, and
-`make check-abstract` failed at three ports (below). The figures in this
-README come from run 27 unless a row names another run; the commits after
-4e86684 change documents and run records only.
+and every one of the project's own checks passed, in run 28 and again in
+run 29 ([runs/r29_release.rst](runs/r29_release.rst)). Run 28's output folder
+was lost when the machine was replaced; run 29 ran the same command on the
+same commit on the new machine, recorded the same figures, and exited 0
+after 1 h 21 min on 15 cores: about five minutes to the GDS and the rest in
+the sign-off run and the own checks. `make handoff` wrote every view in that
+checkout, and `make check-abstract` failed at four ports (below). The
+figures in this README come from run 29 unless a row names another run; the
+commits after 32b909d change documents and run records only.
 
-Closed: setup and hold in both modes at every corner (+58.3 ps of setup at
-SS, +15.8 ps of hold at FF), the static drop (2.77% on VDD, 2.81% on VSS,
+Closed: setup and hold in both modes at every corner (+49.7 ps of setup at
+SS, +15.5 ps of hold at FF), the static drop (2.68% on VDD, 2.78% on VSS,
 against 3%), clock trees, clock slew and the project's clock check, LVS,
 routing, grid, electrical limits with a buffer at every port, power, the
 testbench (16 runs with the saturation run), coverage, mutants, gate-level
@@ -53,51 +52,66 @@ with the east pin order. The reset spread check and the collector capture
 check pass, and each fails on its patched copies of the RTL.
 
 DRC passed with no marker of a rule that sign-off judges in every window
-that was drawn (it does not judge the 10 rules that the kit's stock blocks
-break too: 108,450 such markers in the sign-off run's draw). Sign-off checks
-114 of the die's 570 windows of 10 um in each run, and sixteen draws on
-the GDS of run 27 (the sign-off run's own, and seeds 2 to 16, each run as
+that was drawn (it does not judge the rules that the kit's stock blocks
+break too: 111,973 such markers in 11 rules in the sign-off run's draw). Sign-off checks
+114 of the die's 570 windows of 10 um in each run, and 16 draws on the
+GDS of run 29 (the sign-off run's own, and seeds 2 to 16, each run as
 `signoff run signoff/isu_slice.toml --only drc --seed N -j 3` with its own
-`--out`) checked 361 of the 570 windows together. Of the 209 windows that no
-draw checked, 114 lie more than half over an SRAM, 39 partly over one, 12 in
-the outer ring of windows along the die edge, and 44 elsewhere, mostly in the
-south and north bands beside the constant banks, where cells are sparse; the
-draws fell mostly on the logic (map in
-[runs/r27_release.rst](runs/r27_release.rst)).
+`--out`) checked 386 of the 570 windows together. Of the 184
+windows that no draw checked, 79 lie more than half over an SRAM,
+42 partly over one, 9 in the outer ring of windows along the die
+edge, and 54 elsewhere (map in
+[runs/r29_release.rst](runs/r29_release.rst)).
 
 Open, or not checked in full:
 
 - DRC of the windows that no draw checked (above).
-- The timing model check (`make check-abstract`) fails at three ports: the
-  Liberty views' arcs of `res_data[209]`, `res_data[196]` and
-  `const_data[24]` are 5.2 to 5.4 ps slower than the routed block, against a
-  tolerance of 5 ps, while every port group agrees within 1.9 ps. The cause
-  was not traced; the integration notes say how to time these ports.
-- Three mutants of sign-off's mutation test survive its testbench. Mutants
-  100 and 106 (the capture enables of the collectors) lie where that
+- The timing model check (`make check-abstract`) fails at four ports: the
+  Liberty views' arcs of `res_data[116]` and `res_data[70]` differ from the
+  routed block by 5.1 to 6.1 ps at every corner, that of `res_data[115]` by
+  5.1 ps in hold at TT, and that of `fetch_valid` by 5.4 ps in hold at SS,
+  against a tolerance of 5 ps, while every port group agrees within 1.6 ps. The cause was not traced; the integration
+  notes say how to time these ports.
+- Two mutants of sign-off's mutation test survive its testbench. Mutants
+  100 and 105 (the capture enables of the collectors) lie where that
   testbench may not reach; the collector capture check (`make
   collector-check`), bound into the slice, fails on both
-  (runs/r05_mutants.rst). Mutant 4 holds `rst_n` at 1 in the test-mode
-  reset mux where it clears the core's view of the fabric reset, which acts
-  only in test mode; no test was written for it
-  ([runs/r26_release_attempt.rst](runs/r26_release_attempt.rst)).
+  (runs/r05_mutants.rst).
 - The SRAMs' timing and power views are typical only, so the figures that
   rest on them (read and write paths, the drop) are estimates.
-- By the own clock check on the routed wires, the SRAM clocks arrive 62 to
-  99 ps before the mean register arrival at SS, against 60 ps aimed at the
-  tree stage (run 27); sign-off's setup and hold pass with it.
+- By the own clock check on the routed wires, the SRAM clocks arrive 60 to
+  118 ps before the mean register arrival at SS, against 60 ps aimed at the
+  tree stage; sign-off's setup and hold pass with it.
 
 ## Release 2.2
 
-Release 2.2 mends a fault of release 2.1's RTL. Release 2.1 closed the three
-ready outputs as soon as `rst_n` fell, while the core still took a bundle,
-fetch beat or constant line at the two edges before its reset edge, so a
-beat that the sequencer took back could still be written. The ready outputs
-are now gated by the synchronized core reset alone, so they fall one edge
-before the reset edge, and each port takes an item only at an edge where its
-valid and ready are both 1 (interface specification, section "Resets").
-`+test=core_reset` presents a beat and a line as `rst_n` falls and fails on
-the release 2.1 RTL.
+Release 2.2 mends a fault of release 2.1's RTL (commit 145e5d7). Release 2.1
+closed the three ready outputs as soon as `rst_n` fell, while the core still
+took a bundle, fetch beat or constant line at the two edges before its reset
+edge, so a beat that the sequencer took back could still be written. The
+ready outputs are now gated by the synchronized core reset alone, so they
+fall one edge before the reset edge, and each port takes an item only at an
+edge where its valid and ready are both 1 (interface specification, section
+"Resets"). `+test=core_reset` presents a beat and a line as `rst_n` falls at
+each frame position, and the testbench's model takes items only on the
+ready outputs that the ports show. Both fail on the release 2.1 RTL (commit
+4e86684). The layout was made again by the unchanged flow, and keeps the
+outline and all 2,352 signal pins of release 2.1.
+
+| Figure | Release 2.2 (run 29) | Release 2.1 (run 27) |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS |
+| Setup at SS, functional and shift | +49.7 ps, +191.9 ps | +58.3 ps, +130.7 ps |
+| Hold at SS and FF | +37.2 ps, +15.5 ps | +37.7 ps, +15.8 ps |
+| Static drop, VDD and VSS | 2.68% (18.8 mV), 2.78% (19.5 mV) | 2.77% (19.4 mV), 2.81% (19.7 mV) |
+| Power, workload at TT | 74.07 mW (51.64 mW in the SRAMs) | 74.46 mW |
+| Cells and cell area | 91,124, 12,652.8 um2 | 91,202, 12,772.3 um2 |
+| Wire | 1,166,323 um | 1,161,672 um |
+| Clock spread at the registers, SS | 32.7 ps (largest offset 16.7 ps) | 37.9 ps (19.6 ps) |
+| Mutants, all and control | 100% (30 of 30), 90% (18 of 20) | 96.7%, 90% |
+| Timing model check | failed at four ports (5.1 to 6.1 ps) | failed at three ports (5.2 to 5.4 ps) |
+| DRC | no marker in 386 of the 570 windows (16 draws) | no marker in 361 of the 570 windows (16 draws) |
+| `make signoff` from a clean checkout | 1 h 21 min (1 h 35 min in run 28) | 1 h 34 min |
 
 ## Release 2.1
 
@@ -119,21 +133,6 @@ The floorplan keeps release 2.0's outline and all 2,352 signal pins in place
 and placement puts a buffer back on each input port that setup repair left
 on logic (commit 4e86684), which the first release 2.1 run failed on
 ([runs/r26_release_attempt.rst](runs/r26_release_attempt.rst)).
-
-| Figure | Release 2.1 (run 27) | Release 2.0 (run 25) |
-|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS |
-| Setup at SS, functional and shift | +58.3 ps, +130.7 ps | +47.1 ps, +187.9 ps |
-| Hold at SS and FF | +37.7 ps, +15.8 ps | +38.1 ps, +15.5 ps |
-| Static drop, VDD and VSS | 2.77% (19.4 mV), 2.81% (19.7 mV) | 2.56% (17.9 mV), 2.63% (18.4 mV) |
-| Power, workload at TT | 74.46 mW (51.66 mW in the SRAMs) | 74.32 mW |
-| Cells and cell area | 91,202, 12,772.3 um2 | 92,227, 13,112.8 um2 |
-| Wire | 1,161,672 um | 1,181,916 um |
-| Die | 183.114 x 290.520 um, 53,198 um2 | the same |
-| Clock spread at the registers, SS | 37.9 ps (largest offset 19.6 ps) | 40.8 ps (21.8 ps) |
-| Timing model check | failed at three ports (5.2 to 5.4 ps) | passed (within 1.2 ps) |
-| DRC | no marker in 361 of the 570 windows (16 draws) | no marker in 322 of the 570 windows (eight draws) |
-| `make signoff` from a clean checkout | 1 h 34 min | 2 h 45 min (on another machine) |
 
 ## Release 2.0
 
@@ -191,22 +190,22 @@ locked limits hold it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, both modes, OCV 5% | slack >= 0 | +58.3 ps functional (shift +130.7 ps) | sign-off, run 27 |
-| Hold at SS and FF | slack >= 0 | +37.7 ps at SS, +15.8 ps at FF, both modes | sign-off, run 27 |
-| Bundle-in to first operands-out | fixed, at most 9 cycles | 6 cycles in every run, spread 0 | sign-off bench, run 27 |
-| Throughput | 30 operands per cycle | 30.00 | sign-off bench, workload run, run 27 |
+| Setup at SS, both modes, OCV 5% | slack >= 0 | +49.7 ps functional (shift +191.9 ps) | sign-off, run 29 |
+| Hold at SS and FF | slack >= 0 | +37.2 ps at SS, +15.5 ps at FF, both modes | sign-off, run 29 |
+| Bundle-in to first operands-out | fixed, at most 9 cycles | 6 cycles in every run, spread 0 | sign-off bench, run 29 |
+| Throughput | 30 operands per cycle | 30.00 | sign-off bench, workload run, run 29 |
 | Registered result to operand register | one cycle | one cycle (PV two frames later) | `+test=forward` |
-| SLVT share of cells | at most 25% | 7.3% | `make check-vt`, run 27 |
-| Utilization after placement | 47% | 48.2% (47.0% planned; the outline is held at release 2.0's) | run 27 placement report |
-| Aspect ratio, long edges west and east | about 1.6:1 | 1.60 (core 178.8 x 286.2 um) | floorplan report, run 27 |
-| Die area (outline goal) | at most 53,700 um2 | 53,198 um2 | sign-off, run 27 |
-| Static IR drop per rail, fed on M7 at the die edge | at most 3% | VDD 2.77% (19.4 mV), VSS 2.81% (19.7 mV) at 74.5 mW (estimate: typical-only SRAM views) | sign-off, run 27 |
-| Strap share of M6 tracks | at most 25% | 20.5% | `make check-straps`, run 27 |
-| Strap share of M7 tracks | at most 25% | 24.6% | `make check-straps`, run 27 |
-| Shapes above M7 in the GDS | none | none | `make check-gds-layers`, run 27 |
-| Macro area | at least 12,640 um2 | 12,640 | sign-off placement, run 27 |
-| Clock skew and insertion, clk | reported; own check: each register within 50 ps of the mean | sign-off 36.6 ps skew, mean arrival 269.2 ps at SS, port registers within 16.3 ps of it; own check: mean 295.0 ps, largest offset 19.6 ps, spread 37.9 ps at SS (14.5 and 27.2 ps at FF) | sign-off and `make check-clock`, run 27 |
-| Clock slew at registers | at most 60 ps at TT | 26.4 ps | sign-off, run 27 |
+| SLVT share of cells | at most 25% | 5.0% | `make check-vt`, run 29 |
+| Utilization after placement | 47% | 46.6% (47.0% planned; the outline is held at release 2.0's) | `make check-floorplan`, run 29 |
+| Aspect ratio, long edges west and east | about 1.6:1 | 1.60 (core 178.8 x 286.2 um) | floorplan report, run 29 |
+| Die area (outline goal) | at most 53,700 um2 | 53,198 um2 | sign-off, run 29 |
+| Static IR drop per rail, fed on M7 at the die edge | at most 3% | VDD 2.68% (18.8 mV), VSS 2.78% (19.5 mV) at 74.1 mW (estimate: typical-only SRAM views) | sign-off, run 29 |
+| Strap share of M6 tracks | at most 25% | 20.5% | `make check-straps`, run 29 |
+| Strap share of M7 tracks | at most 25% | 24.6% | `make check-straps`, run 29 |
+| Shapes above M7 in the GDS | none | none | `make check-gds-layers`, run 29 |
+| Macro area | at least 12,640 um2 | 12,640 | sign-off placement, run 29 |
+| Clock skew and insertion, clk | reported; own check: each register within 50 ps of the mean | sign-off 29.0 ps skew, mean arrival 272.2 ps at SS, port registers within 14.0 ps of it; own check: mean 298.0 ps, largest offset 16.7 ps, spread 32.7 ps at SS (12.8 and 25.3 ps at FF) | sign-off and `make check-clock`, run 29 |
+| Clock slew at registers | at most 60 ps at TT | 26.4 ps | sign-off, run 29 |
 
 ## RTL freeze
 
@@ -217,8 +216,9 @@ charged 2.7 mW on every SRAM's clock pin while the banks were enabled in 47%
 of the cycles (sign-off power report of run 10); the illegal-bundle counters
 saturate (release 1.2, then commit 18dca18); and the operand and result
 registers have a clock gate for each lane (commit 18dca18, from the clock
-gate report of run 23); and the two mends of release 2.1 (commit ae996a3),
-each with a test that fails on the release 2.0 RTL.
+gate report of run 23); the two mends of release 2.1 (commit ae996a3),
+each with a test that fails on the release 2.0 RTL; and the mend of release
+2.2 (commit 145e5d7), with a test that fails on the release 2.1 RTL.
 
 ## Using the repository
 
@@ -231,7 +231,7 @@ platform under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench (the saturation run included), coverage and mutants checks; the crossing testbench and its failing 3 ns case; the collector capture check on every bench run and its failure on two patched copies of the RTL; the reset spread check and its failure on a copy of the RTL whose reset asserts at once; synthesis and the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check; the failing cases of the floorplan, strap, layer and technology checks. About 7 minutes (commit 4e86684, beside three DRC draws). |
+| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench (the saturation run included), coverage and mutants checks; the crossing testbench and its failing 3 ns case; the collector capture check on every bench run and its failure on two patched copies of the RTL; the reset spread check and its failure on a copy of the RTL whose reset asserts at once; synthesis and the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check; the failing cases of the floorplan, strap, layer and technology checks. About 7 minutes (commit 32b909d). |
 | `make sim` | The testbench runs in the simulator |
 | `make crossing-sim`, `make crossing-selftest` | The AHB slave alone against resets, with synchronizers that pass a change one edge late at random; the self-test must fail with 3 ns resets |
 | `make collector-check`, `make collector-check-selftest` | Every bench run with a check bound into the slice that fails when a collector captures in a cycle in which its bank was not read for it; the same on two patched copies of the RTL, which must fail |
@@ -247,8 +247,8 @@ platform under `$FLOW_HOME`.
 Stages are redone when the content of their inputs changes, and the router's
 thread count is one of those inputs, so give every make call the same
 `PNR_THREADS`. From a clean checkout, `make signoff PNR_THREADS=10
-SIGNOFF_CORES=12` took 1 h 34 min on 15 cores in run 27 (peak memory 19.8
-GB): about five minutes to the GDS, and the rest in the sign-off run and the
+SIGNOFF_CORES=12` took 1 h 21 min on 15 cores in run 29 and 1 h 35 min in
+run 28 (peak memory 18.4 GB): about five minutes to the GDS, and the rest in the sign-off run and the
 own checks. Start it in the background; run one at a time.
 
 ## Where things are
